@@ -38,14 +38,14 @@ synth:
 	    python3 $(SCRIPTS)/drop_block_parameters.py $(WORK_DIR)/1_synth.v $(SYNTH_BLACKBOXES) && \
 	    cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(WORK_DIR)/reports/synth_stat.txt'
 
-# openroad_stage(stage, script, input, output, settings, more inputs)
+# openroad_stage(stage, script, input, output, settings, more inputs, threads)
 define openroad_stage
 $(1):
 	@$$(STAGE) --name $$(DESIGN)-$(1) --stamp $$(WORK_DIR)/stamps/$(1) --log $$(WORK_DIR)/logs/$(basename $(4)).log \
 	  --inputs $$(SCRIPTS)/$(2).tcl $$(COMMON_INPUTS) $$(WORK_DIR)/$(3) $(6) --outputs $$(WORK_DIR)/$(4) \
 	  --settings $$(COMMON_SETTINGS) $(5) --scan-log -- \
 	  env STAGE_INPUT=$$(WORK_DIR)/$(3) STAGE_OUTPUT=$$(WORK_DIR)/$(4) REPORTS=$$(WORK_DIR)/reports \
-	  $$(OPENROAD) $$(SCRIPTS)/$(2).tcl
+	  openroad -no_init -no_splash -threads $(or $(7),4) -exit $$(SCRIPTS)/$(2).tcl
 endef
 
 # FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
@@ -84,8 +84,22 @@ BACKEND_SETTINGS := $(TIMING_SETTINGS) ADDITIONAL_FAST_LIBS MIN_ROUTING_LAYER MA
 BACKEND_INPUTS := $(FLOW_SDC) $(SCRIPTS)/corners.tcl $(ADDITIONAL_FAST_LIBS)
 cts: dpl
 $(eval $(call openroad_stage,cts,cts,3_place.odb,4_cts.odb,$(BACKEND_SETTINGS),$(BACKEND_INPUTS)))
+
+# The top delays its tree at the root into the chip's insertion window, and
+# puts antenna diodes at the tiles' edges, which its router cannot judge.
+ifeq ($(LEVEL),top)
+.PHONY: root diodes
+root: cts
+$(eval $(call openroad_stage,root,clock_root,4_cts.odb,4_1_root.odb,$(BACKEND_SETTINGS),$(BACKEND_INPUTS)))
+diodes: root
+$(eval $(call openroad_stage,diodes,antenna_diodes,4_1_root.odb,4_2_diodes.odb,,))
+route: diodes
+ROUTE_INPUT := 4_2_diodes.odb
+else
 route: cts
-$(eval $(call openroad_stage,route,route,4_cts.odb,5_route.odb,$(BACKEND_SETTINGS),$(BACKEND_INPUTS)))
+ROUTE_INPUT := 4_cts.odb
+endif
+$(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SETTINGS),$(BACKEND_INPUTS),$(ROUTE_THREADS)))
 
 # FILL, FINAL DATABASE AND STREAM
 finish: route
@@ -101,11 +115,17 @@ abstract: finish
 	@$(STAGE) --name $(DESIGN)-abstract --stamp $(WORK_DIR)/stamps/abstract --log $(WORK_DIR)/logs/7_abstract.log \
 	  --inputs $(SCRIPTS)/abstract.tcl $(COMMON_INPUTS) $(WORK_DIR)/final.odb $(WORK_DIR)/final.spef $(FLOW_SDC) \
 	  --outputs $(WORK_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(WORK_DIR)/$(DESIGN)_$(corner).lib) \
-	  --settings $(COMMON_SETTINGS) $(TIMING_SETTINGS) --scan-log -- bash -c '\
+	  --settings $(COMMON_SETTINGS) $(TIMING_SETTINGS) TYPICAL_LIBS ADDITIONAL_FAST_LIBS --scan-log -- bash -c '\
 	    for corner in slow typ fast; do \
 	      env VIEW_CORNER=$$corner STAGE_INPUT=$(WORK_DIR)/final.odb STAGE_OUTPUT=$(WORK_DIR)/$(DESIGN).lef \
 	        $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; \
 	    done'
+
+# HAND-OFF CONSTRAINTS OF ONE MODE
+.PHONY: sdc-view
+sdc-view:
+	@env STAGE_SETTINGS="$(COMMON_SETTINGS)" $(OPENROAD) $(SCRIPTS)/write_sdc.tcl > $(STAGE_OUTPUT).log 2>&1 || \
+	  { tail -20 $(STAGE_OUTPUT).log; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
 check: dpl

@@ -13,12 +13,16 @@ export FLOW_SDC = $(PROJECT_ROOT)/constraints/msdd_tile.sdc
 export SDC_VARIABLES = sdc_mode flow
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export NUM_CORES = 4
 export ADDITIONAL_LEFS =
 export ADDITIONAL_LIBS =
 export ADDITIONAL_SLOW_LIBS =
+export TYPICAL_LIBS =
+export ADDITIONAL_FAST_LIBS =
+export ADDITIONAL_GDS =
 
 # FLOORPLAN
 export CORE_UTILIZATION = 58
@@ -49,3 +53,6 @@ export CLONE_MAX_LOADS = 16
 
 # SCAN
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
+
+# ROUTING
+export ROUTE_THREADS = 4

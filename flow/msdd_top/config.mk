@@ -26,6 +26,9 @@ export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_DIR)/msdd_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_DIR)/msdd_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_DIR)/msdd_tile_fast.lib
+export TYPICAL_LIBS = $(ADDITIONAL_LIBS) $(TILE_DIR)/msdd_tile_typ.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_DIR)/final.gds
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
@@ -70,3 +73,7 @@ export CLONE_MAX_LOADS = 16
 # SCAN
 export SCAN_CHAINS = core_clk scan_in[12] scan_out[12] core_clk scan_in[13] scan_out[13] \
   core_clk scan_in[14] scan_out[14] fab_clk scan_in[15] scan_out[15]
+
+# ROUTING
+# The top's detailed route is the longest step of the flow.
+export ROUTE_THREADS = 8

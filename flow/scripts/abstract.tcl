@@ -1,5 +1,14 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
-read_database $::env(STAGE_INPUT)
+read_db $::env(STAGE_INPUT)
+
+# LIBRARIES OF THE VIEW'S CORNER
+# The blocks inside this level are read at the same corner as its own cells.
+set corner $::env(VIEW_CORNER)
+set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $names $corner].lib
+foreach lib [setting [dict get {slow ADDITIONAL_SLOW_LIBS typ TYPICAL_LIBS fast ADDITIONAL_FAST_LIBS} $corner]] {
+  read_liberty $lib
+}
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # The timing model would count the driving cell of the clock port into
@@ -27,6 +36,31 @@ read_spef [file rootname $::env(STAGE_INPUT)].spef
 # models keep the tile's clock tree paths, which the top's tree balances
 # against its own registers.
 set name [setting DESIGN_NAME]
-set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${name}_$corner -cell_name $name [file rootname $::env(STAGE_OUTPUT)]_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)
+
+# BLOCKAGE OVER THE WHOLE OUTLINE
+# The abstract blocks only the span of the tile's own wiring and leaves the
+# core margins open, where the top's router would run wires between the
+# tile's cells and its edge. Each routing obstruction is widened to the
+# outline.
+set handle [open $::env(STAGE_OUTPUT)]
+set abstract [read $handle]
+close $handle
+if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $abstract -> width height]} {
+  error "the abstract gives no size"
+}
+set obstruction_start [string first "\n  OBS" $abstract]
+set obstruction_end [string first "\n  END" $abstract $obstruction_start]
+if {$obstruction_start < 0 || $obstruction_end < 0} {
+  error "the abstract has no obstruction section"
+}
+set obstructions [string range $abstract $obstruction_start $obstruction_end]
+set widened [regsub -all {RECT +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ ;} $obstructions "RECT 0 0 $width $height ;" obstructions]
+if {$widened == 0} {
+  error "the abstract's obstruction section has no rectangles"
+}
+set abstract [string replace $abstract $obstruction_start $obstruction_end $obstructions]
+set handle [open $::env(STAGE_OUTPUT) w]
+puts -nonewline $handle $abstract
+close $handle

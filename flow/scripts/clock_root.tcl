@@ -1,0 +1,149 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $::env(STAGE_INPUT)
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints
+set_routing_resources
+estimate_parasitics -placement
+
+# Late arrival of core_clk at each sink at the slow corner. A tile's
+# registers are reached through its own tree, whose latency its view
+# gives as the range of its clock tree paths.
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "msdd_tile"} {
+      lappend arrivals [list tile [expr {$arrival + $::tile_latency_min}] [get_full_name $pin]]
+      lappend arrivals [list tile [expr {$arrival + $::tile_latency_max}] [get_full_name $pin]]
+    } elseif {[[[ord::get_db] findMaster $master] isBlock]} {
+      lappend arrivals [list sram $arrival [get_full_name $pin]]
+    } else {
+      lappend arrivals [list register $arrival [get_full_name $pin]]
+    }
+  }
+  return $arrivals
+}
+
+proc arrival_summary {arrivals} {
+  set values [lmap sink $arrivals {lindex $sink 1}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set lines {}
+  foreach kind {register sram tile} {
+    set kind_values [lmap sink $arrivals {expr {[lindex $sink 0] eq $kind ? [lindex $sink 1] : [continue]}}]
+    if {[llength $kind_values]} {
+      lappend lines [format "  %-8s %5d sinks, %.3f to %.3f ns" $kind [llength $kind_values] \
+        [tcl::mathfunc::min {*}$kind_values] [tcl::mathfunc::max {*}$kind_values]]
+    }
+  }
+  lappend lines [format "  all      %.3f to %.3f ns, skew %.3f ns" $low $high [expr {$high - $low}]]
+  return [list $low $high [join $lines \n]]
+}
+
+# TILE LATENCY
+# The tile's slow view carries its clock tree paths from core_clk.
+set tile_view [lsearch -inline [setting ADDITIONAL_SLOW_LIBS] *msdd_tile_slow.lib]
+set handle [open $tile_view]
+set view [read $handle]
+close $handle
+foreach {bound type} {min min_clock_tree_path max max_clock_tree_path} {
+  set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $view -> value]} {
+    error "the tile's view gives no $type"
+  }
+  set ::tile_latency_$bound $value
+}
+
+set arrivals [sink_arrivals]
+lassign [arrival_summary $arrivals] low high before
+puts "core_clk arrivals after the clock tree, slow corner:\n$before"
+
+# ROOT DELAY
+# The neighbours' registers are clocked 3.9 to 4.6 ns after the chip's root,
+# and our port budgets count from our own registers, so the whole tree is
+# delayed at its root until its sinks lie in that window. A chain of delay
+# cells at the clock pin adds the same delay to every sink, so it changes no
+# path between our registers.
+set target [expr {(3.9 + 4.6) / 2.0}]
+set block [ord::get_db_block]
+set port [$block findBTerm core_clk]
+set port_box [$port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set chain_x [expr {double([[$block getCoreArea] xMin]) / $dbu + 20.0}]
+set chain_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
+
+# Each cell goes in right after the pin, so the first one drives the tree.
+# The long delay cell (about 1.6 ns at slow) sets the coarse steps and the
+# short one (about 0.2 ns) the fine ones.
+set chain {}
+set deficit [expr {$target - ($low + $high) / 2.0}]
+while {$deficit > 0.1} {
+  if {[llength $chain] == 0} {
+    set cell sg13g2_buf_8
+  } elseif {$deficit > 1.2} {
+    set cell sg13g2_dlygate4sd3_1
+  } else {
+    set cell sg13g2_dlygate4sd1_1
+  }
+  if {[llength $chain] >= 16} {
+    error "the root delay chain needs more than 16 cells"
+  }
+  set stage [expr {[llength $chain] + 1}]
+  insert_buffer -buffer_cell $cell -net [[$port getNet] getName] -location [list [expr {$chain_x + 8.0 * $stage}] $chain_y] \
+    -buffer_name clock_root_delay_$stage -net_name clock_root_$stage
+  lappend chain $cell
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals]
+  lassign [arrival_summary $arrivals] low high summary
+  set deficit [expr {$target - ($low + $high) / 2.0}]
+}
+set chain_text "root delay: [llength $chain] cells, [join $chain {, }]"
+puts $chain_text
+detailed_placement
+
+# PORT BUDGETS ON THE DELAYED TREE
+read_constraints
+estimate_parasitics -placement
+set before_repair [slack_figures]
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies 1
+
+# REPORTS
+estimate_parasitics -placement
+set arrivals [sink_arrivals]
+lassign [arrival_summary $arrivals] low high after
+set sorted [lsort -real -index 1 $arrivals]
+set summary [open [report_file clock_root_summary.rpt] w]
+foreach channel [list stdout $summary] {
+  puts $channel "core_clk arrivals after the clock tree, slow corner:\n$before"
+  puts $channel $chain_text
+  puts $channel "core_clk arrivals with the root delay, slow corner:\n$after"
+  puts $channel "earliest sinks:"
+  foreach sink [lrange $sorted 0 4] {
+    puts $channel [format "  %.3f ns %s (%s)" [lindex $sink 1] [lindex $sink 2] [lindex $sink 0]]
+  }
+  puts $channel "latest sinks:"
+  foreach sink [lrange $sorted end-4 end] {
+    puts $channel [format "  %.3f ns %s (%s)" [lindex $sink 1] [lindex $sink 2] [lindex $sink 0]]
+  }
+  puts $channel [format "before repair: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" {*}$before_repair]
+  puts $channel [format "after repair: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" {*}[slack_figures]]
+}
+close $summary
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > [report_file clock_root_setup_$corner.rpt]
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > [report_file clock_root_hold_$corner.rpt]
+}
+
+write_stage
