@@ -109,3 +109,14 @@ reach.
      - 0
      - 299,681
      - `r08 <r08_tile_signoff.rst>`_
+   * - r09
+     - ``3a599ae``
+     - tile
+     - whole sign-off run with ``--record``: PASS
+     - +0.091
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 299,706
+     - `r09 <r09_tile_record.rst>`_

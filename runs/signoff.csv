@@ -1,0 +1,14 @@
+name,figure,value
+msdd_tile,bench_cycles_per_burst,1156
+msdd_tile,cell_area_um2,299706
+msdd_tile,core_area_um2,464414
+msdd_tile,die_area_um2,482714
+msdd_tile,excepted_endpoints,0
+msdd_tile,exceptions,4
+msdd_tile,hold_slack_ns,0.094687
+msdd_tile,period_ns,8.51
+msdd_tile,power_mw,28.1777
+msdd_tile,setup_slack_ns,0.090847
+msdd_tile,synth_cells,18370
+msdd_tile,timed_endpoints,9026
+msdd_tile,wire_length_um,610328
