@@ -52,12 +52,16 @@ def main():
     groups = [
         [("function_top", "signoff run signoff/msdd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top -j 5")],
         [("function_tile", "signoff run signoff/msdd_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/function_tile -j 4"),
-         ("loop_balance_check_fails", "bash tests/cases/loop_balance_bad/run.sh")],
+         ("loop_balance_check_fails", "bash tests/cases/loop_balance_bad/run.sh"),
+         ("four_state", "python3 scripts/four_state.py --out build/ci/four_state"),
+         ("four_state_check_fails", "python3 scripts/four_state.py --self-test --out build/ci/four_state_self_test")],
         [("tile_place", "make -C flow tile-place"),
          ("tile_early", f"signoff run signoff/msdd_tile.toml --early {tile_placed} --out build/ci/early_tile -j 2"),
          ("tile_floorplan_check", "python3 scripts/check_floorplan.py msdd_tile"),
          ("floorplan_check_fails", "python3 scripts/check_floorplan.py --self-test"),
-         ("tile_views", "make -C flow tile-abstract"),
+         ("tile_cloned_loads", f"python3 scripts/check_cloned_loads.py msdd_tile --odb {tile_placed}"),
+         ("cloned_loads_check_fails", "python3 scripts/check_cloned_loads.py msdd_tile --self-test"),
+         ("tile_scan_shift", f"python3 scripts/scan_shift.py {tile_placed} --out build/ci/scan_tile"),
          ("top_synth", "make -C flow top-synth"),
          ("top_early", f"signoff run signoff/msdd_top.toml --early {top_synth} --out build/ci/early_top -j 2")],
     ]
