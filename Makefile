@@ -2,7 +2,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: test ci cases sine bench function tile-place top-place tile-gpl top-synth flow-% signoff-early
+.PHONY: test ci cases sine bench function tile-place top-place tile-gpl top-synth flow-% signoff-early \
+  layout views signoff own-checks
 
 # What CI runs on every landing
 test: ci
@@ -32,3 +33,37 @@ tile-gpl: flow-tile-gpl
 tile-place: flow-tile-place
 top-synth: flow-top-synth
 top-place: flow-top-place
+
+# LAYOUT AND HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty at every corner, netlist, extracted
+# parasitics and constraints of both modes, resolved on the final database
+LEVELS = msdd_tile msdd_top
+VIEWS = build/views
+
+layout:
+	$(MAKE) -C flow tile-abstract top-abstract
+
+views: layout
+	@for level in $(LEVELS); do \
+	  work=build/flow/$$level; \
+	  mkdir -p $(VIEWS)/$$level && \
+	  cp $$work/final.gds $(VIEWS)/$$level/$$level.gds && \
+	  cp $$work/$$level.lef $$work/$${level}_slow.lib $$work/$${level}_typ.lib $$work/$${level}_fast.lib $(VIEWS)/$$level/ && \
+	  cp $$work/final.v $(VIEWS)/$$level/$$level.v && \
+	  cp $$work/final.spef $(VIEWS)/$$level/$$level.spef || exit 1; \
+	  for mode in func shift; do \
+	    env MODE_SDC=constraints/$$level.$$mode.sdc STAGE_INPUT=$$work/final.odb STAGE_OUTPUT=$(VIEWS)/$$level/$$level.$$mode.sdc \
+	      $(MAKE) --no-print-directory -f flow/level.mk DESIGN=$$level sdc-view || exit 1; \
+	  done; \
+	done
+
+# SIGN-OFF
+# The tile is judged first, since the top's run reads the tile's verdict.
+# Our own checks read both runs' layouts and parasitics.
+signoff: views
+	$(SIGNOFF) run signoff/msdd_tile.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/msdd_top.toml -j $(JOBS)
+	$(MAKE) own-checks
+
+own-checks:
+	$(PYTHON) scripts/own_checks.py

@@ -9,17 +9,39 @@ in the specification (Gonbad-MSDD detector specification).
 Views
 =====
 
-The block is delivered as GDS, LEF, a netlist, SPEF and Liberty at the slow,
-typical and fast corners (``slow_1p08V_125C``, ``typ_1p20V_25C``,
-``fast_1p32V_m40C``), with the SDC of each mode (``func``, ``shift``). The tile
-``msdd_tile`` is a hardened block inside ``msdd_top`` and needs no separate
-placement. Until the block is signed off, the views are not delivered; the
-README says which checks are still open.
+``make views`` builds both levels and writes their views into
+``build/views/msdd_tile`` and ``build/views/msdd_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``LEVEL.gds``, with the SRAMs' and the tiles' layouts merged in
+   * - abstract
+     - ``LEVEL.lef``, blocked on Metal1 to Metal5 over the whole outline
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+   * - netlist
+     - ``LEVEL.v``, without fill cells
+   * - parasitics
+     - ``LEVEL.spef``, extracted at the nominal corner
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, with the port budgets resolved
+       against the built tree
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+(the SRAM's fast view is at -55 C). Each timing view is written in a session
+with only its own corner loaded, from constraints without driving cells, and
+keeps the block's clock tree paths. The tile ``msdd_tile`` is a hardened block
+inside ``msdd_top`` and needs no separate placement. Until the block is signed
+off, the README says which checks are still open.
 
 Placement and pins
 ==================
 
-- The die is about 2,793 x 1,860 um. Pins: the channelizer port and ``core_clk``,
+- The die is 2,824.32 x 1,871.10 um. Pins: the channelizer port and ``core_clk``,
   ``core_rst_n`` on the west edge; the FEC port on the east edge; the AHB port,
   scan, ``fab_clk`` and ``fab_rst_n`` on the south edge (Metal2 and Metal4).
 - The block routes signals on Metal1 to Metal5. Its grid is on Metal5 and
