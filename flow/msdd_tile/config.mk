@@ -56,3 +56,4 @@ export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_ou
 
 # ROUTING
 export ROUTE_THREADS = 4
+export GLOBAL_ROUTE_CONGESTION = fail

@@ -37,6 +37,7 @@ export REMOVE_ABC_BUFFERS = 1
 export TILE_CHANNEL = 30
 export SPINE_CHANNEL = 45
 export PIN_STRIP = 30
+export CHANNELIZER_END = 0
 export SRAM_STREET = 100
 export SRAM_GAP = 40
 export MACRO_HALO = 10
@@ -49,7 +50,7 @@ export WEST_MODULES = u_fill
 export MIDDLE_MODULES = u_fill/g_record
 export EAST_MODULES = u_reproc/u_lane u_reproc/u_lane_gate u_reproc/u_fifo u_selector/g_capture[2] u_selector/g_capture[5] \
   g_bank[4] g_bank[5] g_bank[6] g_bank[7]
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN REMOVE_ABC_BUFFERS TILE_CHANNEL SPINE_CHANNEL PIN_STRIP \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN REMOVE_ABC_BUFFERS TILE_CHANNEL SPINE_CHANNEL PIN_STRIP CHANNELIZER_END \
   SRAM_STREET SRAM_GAP MACRO_HALO PIN_LAYERS WEST_MODULES MIDDLE_MODULES EAST_MODULES
 
 # POWER GRID
@@ -77,3 +78,7 @@ export SCAN_CHAINS = core_clk scan_in[12] scan_out[12] core_clk scan_in[13] scan
 # ROUTING
 # The top's detailed route is the longest step of the flow.
 export ROUTE_THREADS = 8
+
+# The west end overflows after the clock tree (r10), and that overflow is
+# left to the detailed router.
+export GLOBAL_ROUTE_CONGESTION = allow

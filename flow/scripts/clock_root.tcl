@@ -2,6 +2,26 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(STAGE_INPUT)
 read_corner_libraries
+
+# A buffer taken out by hand: its loads move to its input net. The tool's
+# remove_buffers strips every buffer in the design when a name does not
+# match, and names with brackets do not match, so it is not used here.
+proc remove_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if {[llength [$output_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return 1
+}
 set ::clock_tree_built 1
 read_constraints
 set_routing_resources
@@ -61,6 +81,52 @@ set arrivals [sink_arrivals]
 lassign [arrival_summary $arrivals] low high before
 puts "core_clk arrivals after the clock tree, slow corner:\n$before"
 
+# SRAM CLOCKS AHEAD OF THE REGISTERS
+# An SRAM's inputs need about 0.85 ns of hold at slow, and the tree builder
+# clocks the SRAMs no earlier than the registers that drive them, so hold
+# repair filled the streets with delay cells. Each SRAM's clock pin moves up
+# its branch to the last net whose arrival is still no earlier than the
+# earliest register's, which keeps the skew and takes the rest of the hold
+# margin from the clock. The delay cells of the first hold repair are then
+# taken out, and hold is repaired again below.
+set block [ord::get_db_block]
+set register_arrivals [lmap sink $arrivals {expr {[lindex $sink 0] eq "register" ? [lindex $sink 1] : [continue]}}]
+set earliest [tcl::mathfunc::min {*}$register_arrivals]
+set moved 0
+foreach clock_pin [all_registers -rise_clock core_clk -clock_pins] {
+  if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $clock_pin] ref_name]]} continue
+  set original [get_nets -of_objects $clock_pin]
+  set net $original
+  while {1} {
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set driver_cell [get_cells -of_objects $drivers]
+    if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} break
+    set input [get_pins -of_objects $driver_cell -filter "direction == input"]
+    if {[get_property $input arrival_max_rise] < $earliest} break
+    set net [get_nets -of_objects $input]
+  }
+  if {[get_full_name $net] ne [get_full_name $original]} {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+    incr moved
+  }
+}
+puts "SRAM clock pins moved up their branches: $moved"
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+    incr removed [remove_buffer $inst]
+  }
+}
+puts "hold delay cells removed: $removed"
+estimate_parasitics -placement
+set arrivals [sink_arrivals]
+lassign [arrival_summary $arrivals] low high advanced
+puts "core_clk arrivals with the SRAMs moved, slow corner:\n$advanced"
+
 # ROOT DELAY
 # The neighbours' registers are clocked 3.9 to 4.6 ns after the chip's root,
 # and our port budgets count from our own registers, so the whole tree is
@@ -68,7 +134,6 @@ puts "core_clk arrivals after the clock tree, slow corner:\n$before"
 # cells at the clock pin adds the same delay to every sink, so it changes no
 # path between our registers.
 set target [expr {(3.9 + 4.6) / 2.0}]
-set block [ord::get_db_block]
 set port [$block findBTerm core_clk]
 set port_box [$port getBBox]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,12 +167,37 @@ while {$deficit > 0.1} {
 }
 set chain_text "root delay: [llength $chain] cells, [join $chain {, }]"
 puts $chain_text
+
+# CLOCK NET RULES
+# The tree builder gives its upper nets double spacing, which the narrow
+# west end and the streets cannot carry: the global router overflowed there
+# and dropped the rules net by net. The nets are short and the kit asks for
+# no such rule, so every net takes the default rule.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "default rule restored on $cleared clock nets"
 detailed_placement
 
 # PORT BUDGETS ON THE DELAYED TREE
 read_constraints
 estimate_parasitics -placement
 set before_repair [slack_figures]
+
+# Setup repair after the tree can string rebuffer chains along a side path
+# and then fail on it, so the chains are taken out before the next repair.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [lindex [split [$inst getName] /] end]]} {
+    incr removed [remove_buffer $inst]
+  }
+}
+puts "rebuffer cells removed: $removed"
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
@@ -125,6 +215,7 @@ set sorted [lsort -real -index 1 $arrivals]
 set summary [open [report_file clock_root_summary.rpt] w]
 foreach channel [list stdout $summary] {
   puts $channel "core_clk arrivals after the clock tree, slow corner:\n$before"
+  puts $channel "core_clk arrivals with the SRAMs moved up their branches, slow corner:\n$advanced"
   puts $channel $chain_text
   puts $channel "core_clk arrivals with the root delay, slow corner:\n$after"
   puts $channel "earliest sinks:"

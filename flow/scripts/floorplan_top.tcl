@@ -139,8 +139,15 @@ foreach inst [$block getInsts] {
 set density [expr {$cell_area / $placeable}]
 set cluster_width [expr {2 * $sram_width + $sram_gap + 2 * $halo}]
 set cluster_free [expr {$cluster_width * $spine - $keepout / 2}]
-set west_length [snap_near [expr {[dict get $region_area channelizer_end] / $density / $spine}] $site_width]
-set middle_length [snap_near [expr {([dict get $region_area middle] / $density - $cluster_free) / $spine}] $site_width]
+# The channelizer end is at least CHANNELIZER_END wide. At its own density
+# it would be about 32 um, and the fill writer's wires then overflowed its
+# column once the clock tree was in. The middle and the decoder end share
+# the rest at one density.
+set west_length [snap_near [expr {max([setting CHANNELIZER_END],
+  [dict get $region_area channelizer_end] / $density / $spine)}] $site_width]
+set east_area [expr {[dict get $region_area middle] + [dict get $region_area decoder_end]}]
+set east_density [expr {$east_area / ($placeable - $west_length * $spine)}]
+set middle_length [snap_near [expr {([dict get $region_area middle] / $east_density - $cluster_free) / $spine}] $site_width]
 set east_length [expr {$core_width - 2 * $cluster_width - $west_length - $middle_length}]
 if {$middle_length < 2 * $halo || $east_length < 2 * $halo} {
   error "the spine has no room for the middle and the decoder end beside the SRAM clusters"
@@ -219,10 +226,14 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set centre [expr {$margin_y + ($spine_bottom + $spine_top) / 2}]
 place_pin -pin_name core_clk -layer Metal3 -location [list 0 [snap_near $centre $track_y]] -pin_size {0.8 0.8} -force_to_die_boundary
+# The west pins stay within the street's height, since the first cluster's
+# SRAMs block Metal2 to Metal4 beside the channelizer end, and pins beside
+# them would need vertical wires in its narrow column.
 set west_pins [port_names {core_rst_n ch_*}]
 set east_pins [port_names {fec_*}]
+set west_spread [expr {[setting SRAM_STREET] - 20}]
 set spread [expr {$spine - 40}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$centre - $spread / 2}] [expr {$centre + $spread / 2}]] -pin_names $west_pins
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$centre - $west_spread / 2}] [expr {$centre + $west_spread / 2}]] -pin_names $west_pins
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$centre - $spread / 2}] [expr {$centre + $spread / 2}]] -pin_names $east_pins
 
 set mouths {}

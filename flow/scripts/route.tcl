@@ -7,7 +7,17 @@ read_constraints
 set_routing_resources
 
 # GLOBAL ROUTING
-global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
+# A level may leave the overflow that is left after the router's own
+# iterations to the detailed router, which then either clears it or reports
+# it as violations. That run is not timing-driven, since the timing-driven
+# router times every net in each of its overflow iterations.
+set congestion {}
+set timing_driven {}
+if {[setting GLOBAL_ROUTE_CONGESTION] eq "allow"} {
+  set congestion -allow_congestion
+  set timing_driven {-critical_nets_percentage 0}
+}
+global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose {*}$congestion {*}$timing_driven
 estimate_parasitics -global_routing
 set unrepaired [slack_figures]
 
@@ -19,14 +29,14 @@ set unrepaired [slack_figures]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt]
+global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt] {*}$congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_repair_timing.rpt]
+global_route -end_incremental -congestion_report_file [report_file congestion_repair_timing.rpt] {*}$congestion
 
 # ANTENNAS
 # Diodes go in now, so that detailed routing sees them. Its own check
