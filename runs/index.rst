@@ -120,3 +120,14 @@ reach.
      - 0
      - 299,706
      - `r09 <r09_tile_record.rst>`_
+   * - r10
+     - ``2da4cac``
+     - top
+     - clock tree and root delay; global route probes
+     - +0.309 (placement parasitics)
+     - 0
+     - +0.083
+     - 1,719 gcells (west end)
+     - -
+     - -
+     - `r10 <r10_top_clock_tree.rst>`_

@@ -17,11 +17,12 @@ grey, SRAMs in dark grey, and the top's cells coloured by unit (reprocessor red,
 control blue, fill writer orange, feeder green, selector purple, bank registers
 olive).
 
-**Status: not signed off.** The tile has been taken through clock tree,
-routing and GDS, and a whole sign-off run of it passed every check but the
-record of its figures (r08). The top has reached global routing; its clock tree,
-routing and sign-off run are not done yet, and every check that has not passed
-stands in `signoff/pending`.
+**Status: not signed off.** The tile is signed off: a whole sign-off run with
+its record gave SIGNOFF PASS (r09). The top has its clock tree, root delay and
+tile-edge diodes, but its channelizer end overflows at global route (r10), so
+its routing, GDS and sign-off run are still open, and so is RTL freeze. Every
+check that has not passed stands in `signoff/pending`. Figures below come from
+commit `2da4cac` unless a row names another run.
 
 ## Targets and results
 
@@ -30,24 +31,34 @@ Each figure names the run that made it; the runs, with their commits, are in
 
 | target | required | measured | run |
 |---|---|---|---|
-| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top -0.093 ns (TNS -0.335 ns) | r02, r07 |
-| tile after routing, extracted | setup and hold met at slow and fast | setup +0.036 ns (slow), hold +0.094 ns (fast) | r08 |
-| top at global route | no overflow | 0 on every layer; streets, pin strip and channel mouths clean | r05, r07 |
+| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top -0.403 ns before the tree | r02, r10 |
+| tile after routing, extracted | setup and hold met at slow and fast, both modes | setup +0.091 ns (slow), hold +0.095 ns (fast); `shift` +18.50 and +0.095 ns | r09 |
+| tile flat timing (own script) | no negative slack | equal to the sign-off run's figures | r09 data |
+| top after the tree, placement parasitics | setup and hold met | setup +0.309 ns, hold +0.083 ns | r10 |
+| top at global route | no overflow | 1,719 gcells over capacity at the channelizer end (miss) | r10 |
+| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 3.971 to 4.590 ns, skew 0.620 ns; tile alone 0.956 to 1.165 ns | r10, r09 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
-| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass | bench |
-| tile size | about 17,000 cells | 18,122 cells at first synthesis, `LANES` = 2 | r01 |
+| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass, on RTL and on the tile's synthesized and final netlists | bench, r09 |
+| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 placed, 299,706 um2 | r09 |
 | top's own size | about 14,000 cells | 26,368 cells | r01 |
 | tile utilization at start | 58% | 58.10% | r02 |
 | top utilization at start (placeable area) | 52% | 51.94% | r03 |
-| top aspect | about 1.5 to 1 | 1.50 (2,824 x 1,871 um) | r07 |
+| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r07 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow | stage slacks within 1.0 ns | tile 0.51 and 0.45 ns, reprocessor 1.44 ns, at placement (miss) | r06 |
-| line and branch coverage | 90% | passed | r04 |
-| mutants | 26 of 30, 14 of 20 | top 28 and 19, tile 29 and 16 | r04 |
-| `core_clk` insertion delay, skew | 3.9 to 4.6 ns, 0.7 ns | tile alone 1.116 ns, 0.214 ns; top tree not built | r08 |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.108%; top not run | r08 |
-| DRC, LVS | clean | tile clean; top not run | r08 |
-| tile sign-off | SIGNOFF PASS | every check passed but `record` (no `--record` run yet) | r08 |
+| loop balance at slow | stage slacks within 1.0 ns | tile routed: 0.889 and 0.620 ns; reprocessor after the tree: 1.117 ns (miss) | r09 data, r10 data |
+| cloned register loads | at most 16 | tile routed: at most 16 | r09 data |
+| line and branch coverage | 90% | 100% and 100% (tile) | r09 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 28 of 30 and 19 of 20 | r09, r04 |
+| scan shift, every chain | pattern out unchanged after the chain's length | tile 905 and 906 flops; top with its tree: all 16 chains | own script |
+| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | own script |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.108%; top not run | r09 |
+| power of the workload | reported | tile 28.18 mW; top not run | r09 |
+| DRC, LVS | clean | tile 0 and clean; top not run | r09 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | r09 |
+
+Rows marked "data" were made by the project's own scripts on the databases of
+that run (`scripts/check_loop_balance.py`, `scripts/check_cloned_loads.py`,
+`scripts/flat_timing.py`, `scripts/insertion_delay.py`).
 
 ## Tools
 
@@ -71,14 +82,35 @@ This is what CI runs (`.ci/run`). It runs, side by side:
 - `signoff run ... --only lock,design,bench,coverage,mutants` on both levels;
 - the tile's flow through detailed placement, which stops on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
-  unconnected supply, and then on to routing and the tile's views for the top;
+  unconnected supply;
 - `signoff run --early` on the placed tile and on the top's synthesized netlist;
-- the loop balance check's self-test on an unbalanced netlist;
-- `scripts/check_floorplan.py`, which holds the placed tile and the flow's
-  settings to the floorplan and scan targets, and its self-test on a faulty
-  tile.
+- the floorplan check (`scripts/check_floorplan.py`), the cloned-load check and
+  the scan shift simulation on the placed tile;
+- the four-state simulation of the top;
+- the self-tests of the loop balance, floorplan, cloned-load and four-state
+  checks, each on an input that must fail.
 
-It ends with a line `N passed, N failed`, and took about 33 minutes from a clean checkout of commit `b7a4eb1` (10 passed, 0 failed), most of it the tile's detailed route under load.
+It ends with a line `N passed, N failed`. The last clean-checkout CI run, of
+commit `b7a4eb1`, took about 33 minutes with the tile's detailed route in it;
+that route is no longer part of CI.
+
+## Sign-off
+
+```
+make signoff
+```
+
+builds both levels to GDS (`make layout`) and their hand-off views into
+`build/views/` (`make views`: GDS, LEF, Liberty at slow, typical and fast, each
+written in a session with only its corner, netlist, SPEF and the resolved SDC of
+both modes), runs `signoff run` on the tile and then on the top, and then
+`scripts/own_checks.py`. That runs the project's own checks on the built levels:
+floorplan and utilization, cloned-register loads, loop balance, `core_clk`
+insertion delay and skew over both levels, flat timing across the hierarchy
+(both netlists and SPEFs, both modes, slow and fast), the scan shift simulation
+through all 16 chains and the four-state simulation. Each of these checks has a
+`--self-test` that runs it on a bad input and passes only if that fails. A check
+listed in `signoff/pending` counts as open, not passed.
 
 Other targets: `make cases` generates the bench's cases with the reference model,
 `make sine` the sine table package, `make tile-place` and `make top-place` run the
@@ -94,7 +126,7 @@ flow through detailed placement, and `make function` runs the function checks.
 | `tests/` | the case generator, the generated cases and the checks' bad inputs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the Tcl stages of the flow |
-| `scripts/` | CI, floorplan check, layout picture |
+| `scripts/` | CI, the project's own checks, layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface notes, design review |
