@@ -842,6 +842,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true", help="check a tile netlist with two chains broken, and pass only if that fails")
     args = parser.parse_args()
+    args.out = str(Path(args.out).resolve())
 
     if args.self_test:
         try:
