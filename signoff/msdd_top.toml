@@ -1,6 +1,10 @@
 include = "signoff/msdd_top.limits.toml"
 design = "designs/msdd_top.json"
 
+# The top holds six tiles and eight SRAMs, and its decks take several times
+# the tile's time.
+patience = 3
+
 [files]
 synth = "build/flow/msdd_top/1_synth.v"
 odb = "build/flow/msdd_top/final.odb"

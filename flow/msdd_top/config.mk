@@ -37,6 +37,8 @@ export REMOVE_ABC_BUFFERS = 1
 export TILE_CHANNEL = 30
 export SPINE_CHANNEL = 45
 export PIN_STRIP = 30
+# The channelizer end's least width; at 0 it takes its own density. Ends of
+# 80 and 150 um crowded the middle and overflowed worse (r10).
 export CHANNELIZER_END = 0
 export SRAM_STREET = 100
 export SRAM_GAP = 40
