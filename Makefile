@@ -36,12 +36,13 @@ top-place: flow-top-place
 
 # LAYOUT AND HAND-OFF VIEWS
 # Each level's GDS, LEF, Liberty at every corner, netlist, extracted
-# parasitics and constraints of both modes, resolved on the final database
+# parasitics and constraints of both modes, resolved on the final database.
+# LEVELS = msdd_tile builds the tile's alone.
 LEVELS = msdd_tile msdd_top
 VIEWS = build/views
 
 layout:
-	$(MAKE) -C flow tile-abstract top-abstract
+	$(MAKE) -C flow $(LEVELS:msdd_%=%-abstract)
 
 views: layout
 	@for level in $(LEVELS); do \

@@ -124,8 +124,8 @@ abstract: finish
 # HAND-OFF CONSTRAINTS OF ONE MODE
 .PHONY: sdc-view
 sdc-view:
-	@env STAGE_SETTINGS="$(COMMON_SETTINGS)" $(OPENROAD) $(SCRIPTS)/write_sdc.tcl > $(STAGE_OUTPUT).log 2>&1 || \
-	  { tail -20 $(STAGE_OUTPUT).log; exit 1; }
+	@env STAGE_SETTINGS="$(COMMON_SETTINGS)" $(OPENROAD) $(SCRIPTS)/write_sdc.tcl > $(WORK_DIR)/logs/$(notdir $(STAGE_OUTPUT)).log 2>&1 || \
+	  { tail -20 $(WORK_DIR)/logs/$(notdir $(STAGE_OUTPUT)).log; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
 check: dpl
