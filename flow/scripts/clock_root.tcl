@@ -142,13 +142,17 @@ set chain_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
 
 # Each cell goes in right after the pin, so the first one drives the tree.
 # The long delay cell (about 1.6 ns at slow) sets the coarse steps and the
-# short one (about 0.2 ns) the fine ones.
+# short one (about 0.2 ns) the fine ones. A cell that takes the latest sink
+# past 4.6 ns, the limit, comes out again: a coarse one gives way to fine
+# ones, and a fine one ends the chain.
+set limit 4.6
 set chain {}
+set coarse 1
 set deficit [expr {$target - ($low + $high) / 2.0}]
 while {$deficit > 0.1} {
   if {[llength $chain] == 0} {
     set cell sg13g2_buf_8
-  } elseif {$deficit > 1.2} {
+  } elseif {$coarse && $deficit > 1.2} {
     set cell sg13g2_dlygate4sd3_1
   } else {
     set cell sg13g2_dlygate4sd1_1
@@ -159,10 +163,22 @@ while {$deficit > 0.1} {
   set stage [expr {[llength $chain] + 1}]
   insert_buffer -buffer_cell $cell -net [[$port getNet] getName] -location [list [expr {$chain_x + 8.0 * $stage}] $chain_y] \
     -buffer_name clock_root_delay_$stage -net_name clock_root_$stage
-  lappend chain $cell
   estimate_parasitics -placement
   set arrivals [sink_arrivals]
   lassign [arrival_summary $arrivals] low high summary
+  if {$high > $limit && [llength $chain] > 0} {
+    set newest [lindex [[[$port getNet] getITerms] 0] 0]
+    remove_buffer [$newest getInst]
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals]
+    lassign [arrival_summary $arrivals] low high summary
+    if {$cell eq "sg13g2_dlygate4sd3_1"} {
+      set coarse 0
+      continue
+    }
+    break
+  }
+  lappend chain $cell
   set deficit [expr {$target - ($low + $high) / 2.0}]
 }
 set chain_text "root delay: [llength $chain] cells, [join $chain {, }]"
