@@ -65,15 +65,26 @@ and the first cluster's street overflowed along its whole length. A route of
 the 32 um floorplan with the overflow allowed ran its repair on the detoured
 wires at -5.9 ns (``u_fill/ch_ready``).
 
+The pins were the cause. Placed by the pin placer within the spine's height,
+or held within the street's height, the west pins drew the fill writer's cells
+together beside them. Placed one by one at an even pitch over the spine's
+height, on Metal3, they let it spread along the column::
+
+   channelizer end 32 um, west pins at an even pitch:   74 gcells over capacity
+   after the root stage: setup +0.189 ns, hold +0.082 ns
+   core_clk at slow: 3.984 to 4.700 ns, skew 0.716 ns
+
+That run also took the latest sink past 4.6 ns, since the root delay aims at
+the middle of the window and the tree's skew is 0.716 ns. The root stage now
+takes out any delay cell that passes 4.6 ns, and the skew stays 16 ps over the
+0.7 ns limit.
+
 Kept from these runs: every clock net takes the default rule; rebuffer chains
 are taken out before the repair in the root stage; each SRAM's clock pin moves up
 its branch to the last net that is no earlier than the earliest register (SRAMs
 at 2.64 to 2.70 ns instead of 2.96 to 3.21 ns before the root delay), and the
 hold cells of the first repair are redone, 1,640 in place of 2,015. The west
-pins stay within the street's height. The channelizer end keeps its own width
-(``CHANNELIZER_END`` = 0), and its overflow is left to the detailed router.
+pins stand at an even pitch. The channelizer end keeps its own width
+(``CHANNELIZER_END`` = 0), and what overflow is left goes to the detailed
+router.
 
-Open. The channelizer end needs a floorplan change that gives the fill writer
-room without crowding the middle, for example a taller spine at the west end
-or the fill writer beside the middle. Either changes the plan's floorplan and
-needs its review.
