@@ -167,7 +167,7 @@ while {$deficit > 0.1} {
   set arrivals [sink_arrivals]
   lassign [arrival_summary $arrivals] low high summary
   if {$high > $limit && [llength $chain] > 0} {
-    set newest [lindex [[[$port getNet] getITerms] 0] 0]
+    set newest [lindex [[$port getNet] getITerms] 0]
     remove_buffer [$newest getInst]
     estimate_parasitics -placement
     set arrivals [sink_arrivals]
