@@ -124,10 +124,10 @@ reach.
      - ``2da4cac``
      - top
      - clock tree and root delay; global route probes
-     - +0.309 (placement parasitics)
+     - +0.291 (placement parasitics)
      - 0
      - +0.083
-     - 1,719 gcells (west end)
+     - 74 to 3,272 gcells (west end)
      - -
      - -
      - `r10 <r10_top_clock_tree.rst>`_

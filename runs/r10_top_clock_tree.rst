@@ -74,10 +74,19 @@ height, on Metal3, they let it spread along the column::
    after the root stage: setup +0.189 ns, hold +0.082 ns
    core_clk at slow: 3.984 to 4.700 ns, skew 0.716 ns
 
-That run also took the latest sink past 4.6 ns, since the root delay aims at
+The flow's own run of the same floorplan and scripts, placed at four threads,
+did not repeat it: its placement differs from the study's from global
+placement on, and its probe found 3,272 gcells over capacity, again at
+x < 300 um. So the even pitch helps, but the channelizer end stays marginal,
+and its overflow depends on where the global placer happens to put the fill
+writer. The flow's route of that database was stopped in its antenna repair,
+whose incremental global routes repeat the overflow iterations.
+
+The study's run also took the latest sink past 4.6 ns, since the root delay aims at
 the middle of the window and the tree's skew is 0.716 ns. The root stage now
-takes out any delay cell that passes 4.6 ns, and the skew stays 16 ps over the
-0.7 ns limit.
+takes out any delay cell that passes 4.6 ns. The flow's run then gives 3.852 to
+4.491 ns with a skew of 0.640 ns, and setup +0.291 ns and hold +0.083 ns after
+repair.
 
 Kept from these runs: every clock net takes the default rule; rebuffer chains
 are taken out before the repair in the root stage; each SRAM's clock pin moves up
@@ -87,4 +96,10 @@ hold cells of the first repair are redone, 1,640 in place of 2,015. The west
 pins stand at an even pitch. The channelizer end keeps its own width
 (``CHANNELIZER_END`` = 0), and what overflow is left goes to the detailed
 router.
+
+Open. The channelizer end needs room that does not depend on the placer: the
+fill writer's 11,451 um2 of cells in a column 32 um wide and 684 um high is
+the cause in every run. A wider end at the cost of the middle's density did not
+work here, so the next floorplan should take the room from elsewhere, for
+example a taller spine at the west end only.
 

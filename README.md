@@ -10,19 +10,21 @@ levels: the tile `msdd_tile`, placed six times, and the top `msdd_top` with eigh
 512x32 SRAMs, the feeder, the selector, the reprocessor and an AHB-Lite control
 port.
 
-![Placed top level](doc/images/top_placed.png)
+![Top level after its clock tree](doc/images/top_placed.png)
 
-The placed top of run r07 (drawn by `scripts/layout_picture.py`): tiles in light
-grey, SRAMs in dark grey, and the top's cells coloured by unit (reprocessor red,
-control blue, fill writer orange, feeder green, selector purple, bank registers
-olive).
+The top after its clock tree, root delay and diodes (r10, drawn by
+`scripts/layout_picture.py`): tiles in light grey, SRAMs in dark grey, and the
+top's cells coloured by unit (reprocessor red, control blue, fill writer orange
+in the narrow channelizer end on the west, feeder green, selector purple, bank
+registers olive).
 
 **Status: not signed off.** The tile is signed off: a whole sign-off run with
 its record gave SIGNOFF PASS (r09). The top has its clock tree, root delay and
-tile-edge diodes, but its channelizer end overflows at global route (r10), so
-its routing, GDS and sign-off run are still open, and so is RTL freeze. Every
+tile-edge diodes, but its channelizer end overflows at global route by 74 to
+3,272 gcells, depending on the placement (r10), so its routing, GDS and
+sign-off run are still open, and so is RTL freeze. Every
 check that has not passed stands in `signoff/pending`. Figures below come from
-commit `2da4cac` unless a row names another run.
+commit `f4199a0` unless a row names another run.
 
 ## Targets and results
 
@@ -31,12 +33,12 @@ Each figure names the run that made it; the runs, with their commits, are in
 
 | target | required | measured | run |
 |---|---|---|---|
-| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top -0.403 ns before the tree | r02, r10 |
+| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top -0.193 ns before the tree | r02, r10 |
 | tile after routing, extracted | setup and hold met at slow and fast, both modes | setup +0.091 ns (slow), hold +0.095 ns (fast); `shift` +18.50 and +0.095 ns | r09 |
 | tile flat timing (own script) | no negative slack | equal to the sign-off run's figures | r09 data |
-| top after the tree, placement parasitics | setup and hold met | setup +0.309 ns, hold +0.083 ns | r10 |
-| top at global route | no overflow | 1,719 gcells over capacity at the channelizer end (miss) | r10 |
-| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 3.971 to 4.590 ns, skew 0.620 ns; tile alone 0.956 to 1.165 ns | r10, r09 |
+| top after the tree, placement parasitics | setup and hold met | setup +0.291 ns, hold +0.083 ns | r10 |
+| top at global route | no overflow | 74 to 3,272 gcells over capacity at the channelizer end, by placement (miss) | r10 |
+| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 3.852 to 4.491 ns, skew 0.640 ns (window's low end missed); tile alone 0.956 to 1.165 ns | r10, r09 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
 | bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass, on RTL and on the tile's synthesized and final netlists | bench, r09 |
 | tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 placed, 299,706 um2 | r09 |
