@@ -92,9 +92,9 @@ This is what CI runs (`.ci/run`). It runs, side by side:
 - the self-tests of the loop balance, floorplan, cloned-load and four-state
   checks, each on an input that must fail.
 
-It ends with a line `N passed, N failed`. The last clean-checkout CI run, of
-commit `b7a4eb1`, took about 33 minutes with the tile's detailed route in it;
-that route is no longer part of CI.
+It ends with a line `N passed, N failed`. From a clean checkout of commit
+`5260487` it took about 11 minutes, with 14 passed and 0 failed, most of it the
+top's mutants.
 
 ## Sign-off
 
