@@ -40,7 +40,11 @@ export PIN_STRIP = 30
 # The channelizer end's least width; at 0 it takes its own density. Ends of
 # 80 and 150 um crowded the middle and overflowed worse (r10).
 export CHANNELIZER_END = 0
-export SRAM_STREET = 100
+# The street puts each SRAM row about one cell row from the spine's edge,
+# so that the traffic past each cluster runs through its street. At 100 um
+# the channelizer end overflowed after the clock tree; at 268 um the global
+# route is clean (r10).
+export SRAM_STREET = 268
 export SRAM_GAP = 40
 export MACRO_HALO = 10
 export PIN_LAYERS = Metal2 Metal4

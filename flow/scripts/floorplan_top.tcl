@@ -226,22 +226,14 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set centre [expr {$margin_y + ($spine_bottom + $spine_top) / 2}]
 place_pin -pin_name core_clk -layer Metal3 -location [list 0 [snap_near $centre $track_y]] -pin_size {0.8 0.8} -force_to_die_boundary
-# The west pins are placed one by one at an even pitch over the spine's
-# height, so that the fill writer spreads along the narrow channelizer end.
-# Bunched by the pin placer, or held within the street's height, they drew
-# its cells together, and the end overflowed after the clock tree (r10).
+# The west pins stay within the street's height, since the first cluster's
+# SRAMs block Metal2 to Metal4 beside the channelizer end, and pins beside
+# them would need vertical wires in its narrow column.
 set west_pins [port_names {core_rst_n ch_*}]
 set east_pins [port_names {fec_*}]
+set west_spread [expr {[setting SRAM_STREET] - 20}]
 set spread [expr {$spine - 40}]
-set pitch [expr {$spread / [llength $west_pins]}]
-set y [expr {$centre - $spread / 2 + $pitch / 2}]
-foreach name $west_pins {
-  if {abs($y - $centre) < 2.0} {
-    set y [expr {$y + 2.0}]
-  }
-  place_pin -pin_name $name -layer Metal3 -location [list 0 [snap_near $y $track_y]] -pin_size {0.8 0.8} -force_to_die_boundary
-  set y [expr {$y + $pitch}]
-}
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$centre - $west_spread / 2}] [expr {$centre + $west_spread / 2}]] -pin_names $west_pins
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$centre - $spread / 2}] [expr {$centre + $spread / 2}]] -pin_names $east_pins
 
 set mouths {}

@@ -20,8 +20,8 @@ registers olive).
 
 **Status: not signed off.** The tile is signed off: a whole sign-off run with
 its record gave SIGNOFF PASS (r09). The top has its clock tree, root delay and
-tile-edge diodes, but its channelizer end overflows at global route by 74 to
-3,272 gcells, depending on the placement (r10), so its routing, GDS and
+tile-edge diodes. With the SRAM street widened to 268 um its global route
+after the clock tree has no overflow (r10), but its detailed route, GDS and
 sign-off run are still open, and so is RTL freeze. Every
 check that has not passed stands in `signoff/pending`. Figures below come from
 commit `f4199a0` unless a row names another run.
@@ -33,12 +33,12 @@ Each figure names the run that made it; the runs, with their commits, are in
 
 | target | required | measured | run |
 |---|---|---|---|
-| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top -0.193 ns before the tree | r02, r10 |
+| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top -0.265 ns before the tree | r02, r10 |
 | tile after routing, extracted | setup and hold met at slow and fast, both modes | setup +0.091 ns (slow), hold +0.095 ns (fast); `shift` +18.50 and +0.095 ns | r09 |
 | tile flat timing (own script) | no negative slack | equal to the sign-off run's figures | r09 data |
-| top after the tree, placement parasitics | setup and hold met | setup +0.291 ns, hold +0.083 ns | r10 |
-| top at global route | no overflow | 74 to 3,272 gcells over capacity at the channelizer end, by placement (miss) | r10 |
-| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 3.852 to 4.491 ns, skew 0.640 ns (window's low end missed); tile alone 0.956 to 1.165 ns | r10, r09 |
+| top after the tree, placement parasitics | setup and hold met | setup +0.306 ns, hold +0.064 ns | r10 |
+| top at global route, after the tree | no overflow | 0 with a 268 um street; 1,719 with the plan's 100 um | r10 |
+| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 4.020 to 4.544 ns, skew 0.523 ns; tile alone 0.956 to 1.165 ns | r10, r09 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
 | bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass, on RTL and on the tile's synthesized and final netlists | bench, r09 |
 | tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 placed, 299,706 um2 | r09 |
@@ -47,8 +47,8 @@ Each figure names the run that made it; the runs, with their commits, are in
 | top utilization at start (placeable area) | 52% | 51.94% | r03 |
 | top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r07 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow | stage slacks within 1.0 ns | tile routed: 0.889 and 0.620 ns; reprocessor after the tree: 1.117 ns (miss) | r09 data, r10 data |
-| cloned register loads | at most 16 | tile routed: at most 16 | r09 data |
+| loop balance at slow | stage slacks within 1.0 ns | tile routed: 0.889 and 0.620 ns; reprocessor after the top's tree: 1.839 ns (miss) | r09 data, r10 data |
+| cloned register loads | at most 16 | tile routed: at most 16; top after the tree: 17 on two registers (miss) | r09 data, r10 data |
 | line and branch coverage | 90% | 100% and 100% (tile) | r09 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 28 of 30 and 19 of 20 | r09, r04 |
 | scan shift, every chain | pattern out unchanged after the chain's length | tile 905 and 906 flops; top with its tree: all 16 chains | own script |
