@@ -121,13 +121,13 @@ reach.
      - 299,706
      - `r09 <r09_tile_record.rst>`_
    * - r10
-     - ``2da4cac``
+     - ``44c2f9d``
      - top
      - clock tree and root delay; global route probes
-     - +0.291 (placement parasitics)
+     - +0.306 (placement parasitics)
      - 0
-     - +0.083
-     - 74 to 3,272 gcells (west end)
+     - +0.064
+     - 0 with a 268 um street (1,719 at 100 um)
      - -
      - -
      - `r10 <r10_top_clock_tree.rst>`_
