@@ -158,9 +158,17 @@ Kept from these runs:
 - the channelizer end keeps its own width (``CHANNELIZER_END`` = 0);
 - ``SRAM_STREET`` is 268 um.
 
-Not checked. The 268 um street was judged at global route only, in one study
-run, and the flow's own run of it follows. About one row of cells is left
-between each SRAM's halo and the spine's edge, which detailed placement and
-routing have not seen yet. The street is 2.7 times the plan's "about 100 um",
+The flow's own run of the 268 um street repeated the study's figures exactly.
+Its route stage then ran the global route without overflow, and its repair on
+global-route parasitics ended at setup +0.217 ns (slow) and hold +0.092 ns
+(fast) (``reports/global_route_*.rpt``). The electrical report lists fanouts
+over 8 on 13 repair buffers, up to 16. The router's report counts the
+tile-edge diodes as loads, which sign-off's fanout check leaves aside, and
+this was not looked into further. The detailed route was still
+running when this record was written, so the top has no routed figures yet.
+
+Not checked. About one row of cells is left
+between each SRAM's halo and the spine's edge, which no detailed route or
+sign-off check has judged yet. The street is 2.7 times the plan's "about 100 um",
 which the plan's design review set as a lower bound for the pins and registers
 it holds; the change goes to that review.
