@@ -123,11 +123,11 @@ reach.
    * - r10
      - ``44c2f9d``
      - top
-     - clock tree and root delay; global route probes
-     - +0.306 (placement parasitics)
-     - 0
-     - +0.064
+     - GDS by the flow, no sign-off run
+     - -1.682 (flow's extraction)
+     - -26.964
+     - +0.044 (fast)
      - 0 with a 268 um street (1,719 at 100 um)
-     - -
-     - -
+     - 0 (router)
+     - 802,114
      - `r10 <r10_top_clock_tree.rst>`_

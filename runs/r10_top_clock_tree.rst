@@ -164,11 +164,24 @@ global-route parasitics ended at setup +0.217 ns (slow) and hold +0.092 ns
 (fast) (``reports/global_route_*.rpt``). The electrical report lists fanouts
 over 8 on 13 repair buffers, up to 16. The router's report counts the
 tile-edge diodes as loads, which sign-off's fanout check leaves aside, and
-this was not looked into further. The detailed route was still
-running when this record was written, so the top has no routed figures yet.
+this was not looked into further. The detailed route and
+the finishing stage then ran to GDS (``reports/route_summary.rpt``,
+``reports/final_summary.rpt``)::
+
+   detailed route: 0 violations, 0 nets over the antenna ratio
+   cells 40021, cell area 802114 um2 without fill
+   slow: setup WNS -1.682 ns, TNS -26.964 ns, hold WNS 0.189 ns, TNS 0.000 ns
+   fast: setup WNS 2.493 ns, TNS 0.000 ns, hold WNS 0.044 ns, TNS 0.000 ns
+
+These are the flow's own figures on its nominal extraction. The worst setup
+paths run from ``u_control/u_cfg_seq/active_enable[6]`` (a clone) to the
+selector's ``stage1_best[3]`` registers, and the electrical report lists slews
+of up to 3.6 ns against 2.51 ns on two nets. The route took 40 minutes, most
+of it detailed routing with three rounds of antenna repair. No sign-off run of
+the routed top was made in this session.
 
 Not checked. About one row of cells is left
-between each SRAM's halo and the spine's edge, which no detailed route or
-sign-off check has judged yet. The street is 2.7 times the plan's "about 100 um",
+between each SRAM's halo and the spine's edge. The router found no violation
+there, but no sign-off check has judged it yet. The street is 2.7 times the plan's "about 100 um",
 which the plan's design review set as a lower bound for the pins and registers
 it holds; the change goes to that review.

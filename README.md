@@ -20,9 +20,10 @@ registers olive).
 
 **Status: not signed off.** The tile is signed off: a whole sign-off run with
 its record gave SIGNOFF PASS (r09). The top has its clock tree, root delay and
-tile-edge diodes. With the SRAM street widened to 268 um its global route
-after the clock tree has no overflow (r10), but its detailed route, GDS and
-sign-off run are still open, and so is RTL freeze. Every
+tile-edge diodes. With the SRAM street widened to 268 um it routes with no
+overflow and no router violation, and the flow writes its GDS (r10), but
+it misses setup by 1.682 ns at slow, and its sign-off run is still open, and so
+is RTL freeze. Every
 check that has not passed stands in `signoff/pending`. Figures below come from
 commit `f4199a0` unless a row names another run.
 
@@ -37,25 +38,27 @@ Each figure names the run that made it; the runs, with their commits, are in
 | tile after routing, extracted | setup and hold met at slow and fast, both modes | setup +0.091 ns (slow), hold +0.095 ns (fast); `shift` +18.50 and +0.095 ns | r09 |
 | tile flat timing (own script) | no negative slack | equal to the sign-off run's figures | r09 data |
 | top after the tree, placement parasitics | setup and hold met | setup +0.306 ns, hold +0.064 ns | r10 |
+| top routed, the flow's own extraction | setup and hold met at slow and fast | setup -1.682 ns (slow, miss), +2.493 ns (fast); hold +0.189 ns (slow), +0.044 ns (fast) | r10 |
 | top at global route, after the tree | no overflow | 0 with a 268 um street; 1,719 with the plan's 100 um | r10 |
 | `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 4.020 to 4.544 ns, skew 0.523 ns; tile alone 0.956 to 1.165 ns | r10, r09 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
 | bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass, on RTL and on the tile's synthesized and final netlists | bench, r09 |
 | tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 placed, 299,706 um2 | r09 |
+| top routed size | reported | 40,021 cells, 802,114 um2 without fill | r10 |
 | top's own size | about 14,000 cells | 26,368 cells | r01 |
 | tile utilization at start | 58% | 58.10% | r02 |
 | top utilization at start (placeable area) | 52% | 51.94% | r03 |
 | top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r07 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow | stage slacks within 1.0 ns | tile routed: 0.889 and 0.620 ns; reprocessor after the top's tree: 1.839 ns (miss) | r09 data, r10 data |
-| cloned register loads | at most 16 | tile routed: at most 16; top after the tree: 17 on two registers (miss) | r09 data, r10 data |
+| loop balance at slow | stage slacks within 1.0 ns | tile routed: 0.889 and 0.620 ns; reprocessor, routed top: 1.836 ns (miss) | r09 data, r10 data |
+| cloned register loads | at most 16 | tile routed: at most 16; routed top: 17 on two registers (miss) | r09 data, r10 data |
 | line and branch coverage | 90% | 100% and 100% (tile) | r09 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 28 of 30 and 19 of 20 | r09, r04 |
 | scan shift, every chain | pattern out unchanged after the chain's length | tile 905 and 906 flops; top with its tree: all 16 chains | own script |
 | four-state, control outputs after reset | never unknown | none unknown in 600 cycles | own script |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.108%; top not run | r09 |
 | power of the workload | reported | tile 28.18 mW; top not run | r09 |
-| DRC, LVS | clean | tile 0 and clean; top not run | r09 |
+| DRC, LVS | clean | tile 0 and clean; top: router 0 violations, 0 antenna nets, sign-off decks not run | r09, r10 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | r09 |
 
 Rows marked "data" were made by the project's own scripts on the databases of
