@@ -54,7 +54,7 @@ Each figure names the run that made it; the runs, with their commits, are in
 | cloned register loads | at most 16 | tile routed: at most 16; routed top: 17 on two registers (miss) | r09 data, r10 data |
 | line and branch coverage | 90% | 100% and 100% (tile) | r09 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 28 of 30 and 19 of 20 | r09, r04 |
-| scan shift, every chain | pattern out unchanged after the chain's length | tile 905 and 906 flops; top with its tree: all 16 chains | own script |
+| scan shift, every chain | pattern out unchanged after the chain's length | routed tile: 905 and 906 flops; routed top: all 16 chains | own script, r10 |
 | four-state, control outputs after reset | never unknown | none unknown in 600 cycles | own script |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.108%; top not run | r09 |
 | power of the workload | reported | tile 28.18 mW; top not run | r09 |
