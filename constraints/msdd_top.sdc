@@ -85,8 +85,14 @@ if {$sdc_mode eq "shift"} {
   # core_rst_n is asserted at any time and released through the reset
   # synchronizer, so its delay is bounded to about one core period.
   set_max_delay [expr {$core_period - 0.5}] -ignore_clock_latency -from [get_ports core_rst_n]
-  # The reset synchronizer times the release, so core_rst_n has no hold check.
-  set_false_path -hold -from [get_ports core_rst_n]
+  if {$sdc_mode eq "flow"} {
+    # The flow repairs removal at the synchronizer's first stage as shift
+    # mode times it.
+    set_input_delay {*}$core_arrival -min 0.0 [get_ports core_rst_n]
+  } else {
+    # The reset synchronizer times the release, so core_rst_n has no hold check.
+    set_false_path -hold -from [get_ports core_rst_n]
+  }
 }
 
 # Scan enable and test mode in the flow
@@ -104,6 +110,12 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
   # A scan_en launch on one clock and a capture on the other is no path of any test.
   set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+  # The reprocessor's loop stages 3 and 4 are captured 1.5 ns early in the
+  # flow only, so that repair lifts their slack to within 1.0 ns of stages 1
+  # and 2, as the loop balance requires. Sign-off's modes leave them at the
+  # clock's own uncertainty.
+  set_clock_uncertainty -setup 1.75 [get_pins {u_reproc/u_lane/loop_s3_*/CLK u_reproc/u_lane/loop_s4_*/CLK}]
 }
 
 # CLOCK DOMAIN CROSSINGS

@@ -50,6 +50,7 @@ export MAX_ROUTING_LAYER = Metal4
 # CLONING
 export CLONE_REGISTERS = ^stage1_ ^active_enable /out_slot\[ _side\[
 export CLONE_MAX_LOADS = 16
+export SKIP_GATE_CLONING = 0
 
 # SCAN
 export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1]
@@ -57,3 +58,5 @@ export SCAN_CHAINS = core_clk scan_in[0] scan_out[0] core_clk scan_in[1] scan_ou
 # ROUTING
 export ROUTE_THREADS = 4
 export GLOBAL_ROUTE_CONGESTION = fail
+# The tile closed with the platform's nominal estimates (r09).
+export ROUTE_CORNER_RC = 0

@@ -51,13 +51,18 @@ export PIN_LAYERS = Metal2 Metal4
 
 # The fill writer's burst records are read in the middle, and so are the
 # reprocessor's queue and slots, whose bank frees reach ch_ready in the same
-# cycle. Each tile's metric capture registers stand at its pins.
+# cycle. The selector has a region of its own at the east end of the
+# middle, capture registers included: with the capture registers at the
+# tiles' pins, the comparison of a western tile's lanes crossed an SRAM
+# cluster four times and missed setup by 2.5 ns at sign-off. The tiles give
+# the top 6 ns for the metric wires.
 export WEST_MODULES = u_fill
 export MIDDLE_MODULES = u_fill/g_record
-export EAST_MODULES = u_reproc/u_lane u_reproc/u_lane_gate u_reproc/u_fifo u_selector/g_capture[2] u_selector/g_capture[5] \
+export SELECTOR_MODULES = u_selector
+export EAST_MODULES = u_reproc/u_lane u_reproc/u_lane_gate u_reproc/u_fifo \
   g_bank[4] g_bank[5] g_bank[6] g_bank[7]
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN REMOVE_ABC_BUFFERS TILE_CHANNEL SPINE_CHANNEL PIN_STRIP CHANNELIZER_END \
-  SRAM_STREET SRAM_GAP MACRO_HALO PIN_LAYERS WEST_MODULES MIDDLE_MODULES EAST_MODULES
+  SRAM_STREET SRAM_GAP MACRO_HALO PIN_LAYERS WEST_MODULES MIDDLE_MODULES SELECTOR_MODULES EAST_MODULES
 
 # POWER GRID
 export GRID_STRAP_WIDTH = 2.2
@@ -76,6 +81,9 @@ export MAX_ROUTING_LAYER = Metal5
 # CLONING
 export CLONE_REGISTERS = ^u_feeder/ ^phase\[ /active_enable\[ slot\[ _side\[
 export CLONE_MAX_LOADS = 16
+# The top has clones at 16 loads, which gate cloning in later repairs
+# pushed to 17.
+export SKIP_GATE_CLONING = 1
 
 # SCAN
 export SCAN_CHAINS = core_clk scan_in[12] scan_out[12] core_clk scan_in[13] scan_out[13] \
@@ -88,3 +96,4 @@ export ROUTE_THREADS = 8
 # The west end overflows after the clock tree (r10), and that overflow is
 # left to the detailed router.
 export GLOBAL_ROUTE_CONGESTION = allow
+export ROUTE_CORNER_RC = 1

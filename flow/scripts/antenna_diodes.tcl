@@ -11,8 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 
-proc add_diode {net x y} {
-  set name "tile_diode_$::count"
+proc add_diode {net x y {prefix tile_diode}} {
+  set name "${prefix}_$::count"
   incr ::count
   set inst [odb::dbInst_create $::block $::diode $name]
   $inst setLocation $x $y
@@ -47,6 +47,33 @@ foreach tile [$block getInsts] {
   }
 }
 puts "added $count diodes at the tiles' edges"
+
+# DIODES AT THE SRAMS' INPUTS
+# The SRAM's abstract gives each input far less metal of its own than the
+# kit's antenna deck finds in its layout, so the router can leave a long
+# wire on an input that the deck then fails. Every SRAM input that logic
+# drives gets a diode beside its pin, on the street's side.
+set tile_diodes $count
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "msdd_tile"} continue
+  set outline [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
+    set driver [lindex [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}] 0]
+    if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
+      set y [expr {[$outline yMin] - 14 * $dbu}]
+    } else {
+      set y [expr {[$outline yMax] + 12 * $dbu}]
+    }
+    add_diode $net $x $y sram_diode
+  }
+}
+puts "added [expr {$count - $tile_diodes}] diodes at the SRAMs' inputs"
 
 global_connect
 detailed_placement

@@ -214,9 +214,9 @@ foreach inst [$block getInsts] {
 }
 puts "rebuffer cells removed: $removed"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_setup 0.3
 repair_timing -hold -hold_margin 0.1
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_setup 0.3
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -22,3 +22,22 @@ proc slack_figures {} {
   }
   return $figures
 }
+
+# Extracted parasitics of each corner. Sign-off scales the capacitance of
+# the nominal extraction by 1.12 at the slow corner and by 0.88 at the fast
+# one, through the SPEF's capacitance unit, and so does the flow.
+proc read_corner_parasitics {spef} {
+  set handle [open $spef]
+  set nominal [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+      error "$spef has no capacitance unit of 1 PF"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set handle [open $corner_spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $corner_spef
+  }
+}

@@ -31,9 +31,9 @@ report_cts -out_file [report_file cts.rpt]
 # extracted slow corner, which also counts 12% more capacitance. Hold
 # repair delays the port inputs, so setup is repaired once more after it.
 set before [slack_figures]
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_setup 0.3
 repair_timing -hold -hold_margin 0.1
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_setup 0.3
 detailed_placement
 optimize_mirroring
 check_placement -verbose

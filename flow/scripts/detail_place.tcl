@@ -15,7 +15,7 @@ repair_design
 # small buffers, which only timing repair sizes up.
 estimate_parasitics -placement
 set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_setup 0.1
 
 # DETAILED PLACEMENT
 detailed_placement

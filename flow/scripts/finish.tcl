@@ -50,9 +50,7 @@ exec klayout -zz -rd design_name=[setting DESIGN_NAME] -rd in_def=$final.def -rd
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $final.spef
-}
+read_corner_parasitics $final.spef
 
 # REPORTS
 foreach corner {slow fast} {

@@ -99,17 +99,19 @@ for {set index 0} {$index < 6} {incr index} {
 }
 
 # SPINE REGIONS
-# The spine is cut at the west edge of each SRAM cluster into three
-# placement regions: the channelizer end, the first cluster with the middle,
-# and the second cluster with the decoder end. A module goes to the region
-# whose list names the longest part of its path, or else to the middle. The
-# cuts give every region the density of the whole spine, counting the free
-# area that each cluster leaves above, below and between its SRAMs.
+# The spine is cut at the west edge of each SRAM cluster into the channelizer
+# end, the first cluster with the middle, and the second cluster with the
+# decoder end. The selector takes the east end of the middle, so that each
+# tile's metrics are compared in one place and only the wires from the
+# tiles' pins are long. A module goes to the region whose list names the
+# longest part of its path, or else to the middle. The cuts give every
+# region the density of the whole spine, counting the free area that each
+# cluster leaves above, below and between its SRAMs.
 proc region_of {name} {
   set path [string map {\\ {}} $name]
   set found middle
   set longest 0
-  foreach region {channelizer_end middle decoder_end} setting {WEST_MODULES MIDDLE_MODULES EAST_MODULES} {
+  foreach region {channelizer_end middle selector decoder_end} setting {WEST_MODULES MIDDLE_MODULES SELECTOR_MODULES EAST_MODULES} {
     foreach module [setting $setting] {
       set length [string length $module]
       if {$length > $longest && [string first $module $path] == 0 && [string index $path $length] in {/ . \[}} {
@@ -121,7 +123,7 @@ proc region_of {name} {
   return $found
 }
 
-set region_area [dict create channelizer_end 0.0 middle 0.0 decoder_end 0.0]
+set region_area [dict create channelizer_end 0.0 middle 0.0 selector 0.0 decoder_end 0.0]
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -145,25 +147,30 @@ set cluster_free [expr {$cluster_width * $spine - $keepout / 2}]
 # the rest at one density.
 set west_length [snap_near [expr {max([setting CHANNELIZER_END],
   [dict get $region_area channelizer_end] / $density / $spine)}] $site_width]
-set east_area [expr {[dict get $region_area middle] + [dict get $region_area decoder_end]}]
+set middle_area [expr {[dict get $region_area middle] + [dict get $region_area selector]}]
+set east_area [expr {$middle_area + [dict get $region_area decoder_end]}]
 set east_density [expr {$east_area / ($placeable - $west_length * $spine)}]
-set middle_length [snap_near [expr {([dict get $region_area middle] / $east_density - $cluster_free) / $spine}] $site_width]
+set middle_length [snap_near [expr {($middle_area / $east_density - $cluster_free) / $spine}] $site_width]
+set selector_length [snap_near [expr {[dict get $region_area selector] / $east_density / $spine}] $site_width]
 set east_length [expr {$core_width - 2 * $cluster_width - $west_length - $middle_length}]
-if {$middle_length < 2 * $halo || $east_length < 2 * $halo} {
+if {$middle_length - $selector_length < 2 * $halo || $east_length < 2 * $halo} {
   error "the spine has no room for the middle and the decoder end beside the SRAM clusters"
 }
-puts [format "Spine: channelizer end %.2f um, cluster %.2f um, middle %.2f um, cluster %.2f um, decoder end %.2f um" \
-  $west_length $cluster_width $middle_length $cluster_width $east_length]
+puts [format "Spine: channelizer end %.2f um, cluster %.2f um, middle %.2f um with the selector's %.2f um, cluster %.2f um, decoder end %.2f um" \
+  $west_length $cluster_width $middle_length $selector_length $cluster_width $east_length]
 
-# The regions guide the global placer only, which then removes them.
-set cuts [list 0.0 $west_length [expr {$west_length + $cluster_width + $middle_length}] $core_width]
+# The regions guide the global placer only, which then removes them. It put
+# the cells of a region of two boxes into the second alone (r13), so each
+# region is one box.
+set middle_end [expr {$west_length + $cluster_width + $middle_length}]
+set cuts [list 0.0 $west_length [expr {$middle_end - $selector_length}] $middle_end $core_width]
 set lower [expr {$margin_y + $spine_bottom}]
 set upper [expr {$margin_y + $spine_top}]
-foreach name {channelizer_end middle decoder_end} left [lrange $cuts 0 2] right [lrange $cuts 1 3] {
+foreach name {channelizer_end middle selector decoder_end} left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [dbu [expr {$margin_x + $left}]] [dbu $lower] [dbu [expr {$margin_x + $right}]] [dbu $upper]
   odb::dbGroup_create $region $name
-  set free [expr {($right - $left) * $spine - ($name eq "channelizer_end" ? 0.0 : $keepout / 2)}]
+  set free [expr {($right - $left) * $spine - ($name in {middle decoder_end} ? $keepout / 2 : 0.0)}]
   puts [format "Region %s: %.0f um2 of cells in %.0f um2, %.1f%%" $name [dict get $region_area $name] $free \
     [expr {100 * [dict get $region_area $name] / $free}]]
 }

@@ -23,9 +23,10 @@ if {[llength [$block getGroups]]} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach group [$block getGroups] {
-      set area [lindex [[$group getRegion] getBoundaries] 0]
-      if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
-        $group addInst $inst
+      foreach area [[$group getRegion] getBoundaries] {
+        if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+          $group addInst $inst
+        }
       }
     }
   }

@@ -53,6 +53,16 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Gate cloning after the clone stage would add loads to the cloned
+# registers, so a level whose clones are at their limit skips it.
+proc repair_setup {margin} {
+  set options {}
+  if {[setting SKIP_GATE_CLONING]} {
+    lappend options -skip_gate_cloning
+  }
+  repair_timing -setup -setup_margin $margin -skip_last_gasp {*}$options
+}
+
 proc write_stage {} {
   write_db $::env(STAGE_OUTPUT)
 }
