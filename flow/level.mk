@@ -99,7 +99,7 @@ else
 route: cts
 ROUTE_INPUT := 4_cts.odb
 endif
-$(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SETTINGS) GLOBAL_ROUTE_CONGESTION ROUTE_CORNER_RC,$(BACKEND_INPUTS),$(ROUTE_THREADS)))
+$(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SETTINGS) GLOBAL_ROUTE_CONGESTION ROUTE_CORNER_RC HOLD_ON_PLACEMENT,$(BACKEND_INPUTS),$(ROUTE_THREADS)))
 
 # FILL, FINAL DATABASE AND STREAM
 finish: route

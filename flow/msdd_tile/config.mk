@@ -60,3 +60,4 @@ export ROUTE_THREADS = 4
 export GLOBAL_ROUTE_CONGESTION = fail
 # The tile closed with the platform's nominal estimates (r09).
 export ROUTE_CORNER_RC = 0
+export HOLD_ON_PLACEMENT = 0

@@ -97,3 +97,4 @@ export ROUTE_THREADS = 8
 # left to the detailed router.
 export GLOBAL_ROUTE_CONGESTION = allow
 export ROUTE_CORNER_RC = 1
+export HOLD_ON_PLACEMENT = 1

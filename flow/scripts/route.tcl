@@ -66,15 +66,35 @@ global_route -end_incremental -congestion_report_file [report_file congestion_re
 
 estimate_parasitics -global_routing
 repair_setup 0.2
-repair_timing -hold -hold_margin 0.1
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_repair_timing.rpt] {*}$congestion
+
+# A level that sets HOLD_ON_PLACEMENT repairs hold on placement estimates of
+# each corner. On global-route parasitics, every hold cell routed the top's
+# congested nets again, and the repair had not ended after 50 minutes (r14).
+# Hold paths are short. The incremental route then crashed in legalization
+# on the hold cells that it had not seen made (r15), so the whole design is
+# routed again.
+if {[setting HOLD_ON_PLACEMENT]} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file [report_file congestion_repair_timing.rpt] \
+    {*}$congestion {*}$timing_driven
+} else {
+  repair_timing -hold -hold_margin 0.1
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file congestion_repair_timing.rpt] {*}$congestion
+}
 
 # ANTENNAS
 # Diodes go in now, so that detailed routing sees them. Its own check
-# after routing catches what is left.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# after routing catches what is left. Where overflow is allowed, each of the
+# repair's incremental routes repeats the overflow iterations (30 minutes
+# without an end on r16), so such a level leaves the diodes to the rounds
+# after detailed routing.
+if {$congestion eq ""} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_placement -verbose
 global_connect
 

@@ -113,9 +113,16 @@ both modes), runs `signoff run` on the tile and then on the top, and then
 floorplan and utilization, cloned-register loads, loop balance, `core_clk`
 insertion delay and skew over both levels, flat timing across the hierarchy
 (both netlists and SPEFs, both modes, slow and fast), the scan shift simulation
-through all 16 chains and the four-state simulation. Each of these checks has a
-`--self-test` that runs it on a bad input and passes only if that fails. A check
-listed in `signoff/pending` counts as open, not passed.
+through all 16 chains, the four-state simulation, and a stricter copy of the
+kit's antenna deck on the top's GDS (`scripts/strict_antenna.py`), which sees
+the SRAMs' and tiles' inputs that neither `signoff` nor the router's check
+judges. Each of these checks was seen to fail on a bad input: all but the
+antenna check have a `--self-test` that runs it on one and passes only if that
+fails, and the antenna check failed on r10's GDS. A check listed in
+`signoff/pending` counts as open, not passed.
+
+A whole `signoff run` of the top takes more than three hours, most of it in
+the DRC decks (r10's layout: 8,518 s for `drc` at six cores).
 
 Other targets: `make cases` generates the bench's cases with the reference model,
 `make sine` the sine table package, `make tile-place` and `make top-place` run the
