@@ -131,3 +131,14 @@ reach.
      - 0 (router)
      - 802,114
      - `r10 <r10_top_clock_tree.rst>`_
+   * - r11 to r17
+     - ``25b4a3a``
+     - top
+     - route stage stopped (r17: detailed route 0 violations, then DRT-0352 in the diode round)
+     - -1.668 (global-route estimates, r17)
+     - -3.8 (endpoints)
+     - +0.100 (fast, after repair)
+     - 156 after repair (r17)
+     - -
+     - -
+     - `r11 <r11_top_selector.rst>`_

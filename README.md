@@ -12,20 +12,25 @@ port.
 
 ![Top level after its clock tree](doc/images/top_placed.png)
 
-The top after its clock tree, root delay and diodes (r10, drawn by
-`scripts/layout_picture.py`): tiles in light grey, SRAMs in dark grey, and the
-top's cells coloured by unit (reprocessor red, control blue, fill writer orange
-in the narrow channelizer end on the west, feeder green, selector purple, bank
-registers olive).
+The top after its clock tree, root delay and diodes (r17, drawn by
+`scripts/layout_picture.py` from `4_2_diodes.odb`): tiles in light grey, SRAMs
+in dark grey, and the top's cells coloured by unit (reprocessor red, control
+blue, fill writer orange, feeder green, selector purple in its strip at the
+middle's east end, bank registers olive). The reprocessor's control now
+spreads through the first cluster's street, west of the strip.
 
 **Status: not signed off.** The tile is signed off: a whole sign-off run with
-its record gave SIGNOFF PASS (r09). The top has its clock tree, root delay and
-tile-edge diodes. With the SRAM street widened to 268 um it routes with no
-overflow and no router violation, and the flow writes its GDS (r10), but
-it misses setup by 1.682 ns at slow, and its sign-off run is still open, and so
-is RTL freeze. Every
-check that has not passed stands in `signoff/pending`. Figures below come from
-commit `f4199a0` unless a row names another run.
+its record gave SIGNOFF PASS (r09). The top routed to GDS once, with the flow
+of commit `4c5cd98` (r10). A whole sign-off run of that layout, not recorded,
+passed DRC and most other checks but missed setup by 2.475 ns at slow on the
+selector's stage-1 comparison, and slew and capacitance limits on long nets.
+The flow at this commit gives the selector its own placement strip, which
+clears that path, and estimates the wires of each corner as sign-off extracts
+them. Its route stage now stops in the first diode round after detailed
+routing, on congested guides (r17), so this commit writes no routed top. RTL
+freeze is not declared. Every check that has not passed stands in
+`signoff/pending`. Figures below come from commit `25b4a3a` and the runs
+named, unless a row names another commit.
 
 ## Targets and results
 
@@ -38,9 +43,11 @@ Each figure names the run that made it; the runs, with their commits, are in
 | tile after routing, extracted | setup and hold met at slow and fast, both modes | setup +0.091 ns (slow), hold +0.095 ns (fast); `shift` +18.50 and +0.095 ns | r09 |
 | tile flat timing (own script) | no negative slack | equal to the sign-off run's figures | r09 data |
 | top after the tree, placement parasitics | setup and hold met | setup +0.306 ns, hold +0.064 ns | r10 |
-| top routed, the flow's own extraction | setup and hold met at slow and fast | setup -1.682 ns (slow, miss), +2.493 ns (fast); hold +0.189 ns (slow), +0.044 ns (fast) | r10 |
-| top at global route, after the tree | no overflow | 0 with a 268 um street; 1,719 with the plan's 100 um | r10 |
-| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 4.020 to 4.544 ns, skew 0.523 ns; tile alone 0.956 to 1.165 ns | r10, r09 |
+| top routed, the flow's own extraction | setup and hold met at slow and fast | setup -1.682 ns (slow, miss), +2.493 ns (fast); hold +0.189 ns (slow), +0.044 ns (fast), nominal extraction at both corners | r10 |
+| top routed, sign-off (not recorded) | setup and hold met in every mode and corner | setup -2.475 ns at slow (miss); removal in `shift` -0.025 ns at fast (miss) | r10, commit `4c5cd98` |
+| top route stage, global-route estimates by corner | setup and hold met | setup -1.668 ns after repair, 21 endpoints on `u_reproc/go` (miss); hold +0.100 ns | r17 |
+| top at global route, after the tree | no overflow | 0 with a 268 um street; 1,719 with the plan's 100 um; 156 with the selector's strip, after repair | r10, r17 |
+| `core_clk` insertion delay, skew | at most 4.6 ns, 0.7 ns; our window 3.9 to 4.6 ns | top, placement parasitics: 4.020 to 4.544 ns, skew 0.523 ns (r10); 3.816 to 4.520 ns, skew 0.704 ns (r17, miss); tile alone 0.956 to 1.165 ns | r10, r17, r09 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
 | bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass, on RTL and on the tile's synthesized and final netlists | bench, r09 |
 | tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 placed, 299,706 um2 | r09 |
@@ -56,9 +63,11 @@ Each figure names the run that made it; the runs, with their commits, are in
 | mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 28 of 30 and 19 of 20 | r09, r04 |
 | scan shift, every chain | pattern out unchanged after the chain's length | routed tile: 905 and 906 flops; routed top: all 16 chains | own script, r10 |
 | four-state, control outputs after reset | never unknown | none unknown in 600 cycles | own script |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.108%; top not run | r09 |
-| power of the workload | reported | tile 28.18 mW; top not run | r09 |
-| DRC, LVS | clean | tile 0 and clean; top: router 0 violations, 0 antenna nets, sign-off decks not run | r09, r10 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.108%; top passed on r10's layout (not recorded) | r09, r10 |
+| power of the workload | reported | tile 28.18 mW; top 37.08 mW on r10's layout (not recorded) | r09, r10 |
+| DRC, LVS | clean | tile 0 and clean; top: every deck passed on r10's GDS; LVS open only on the tile's own run, which that copy lacked | r09, r10 |
+| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top r10: one SRAM input at 244.2 (miss) | r10 data |
+| electrical limits, top | Liberty and SDC limits | r10: 8 slews over 2.507 ns, 49 pins over 300 fF at slow (miss) | r10 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | r09 |
 
 Rows marked "data" were made by the project's own scripts on the databases of
@@ -96,7 +105,7 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`82a579d` it took about 11 minutes, with 14 passed and 0 failed, most of it the
+`25b4a3a` it took about 11 minutes, with 14 passed and 0 failed, most of it the
 top's mutants.
 
 ## Sign-off
