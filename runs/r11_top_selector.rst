@@ -54,8 +54,9 @@ r10's layout passes with them.
 The strict copy of the kit's antenna deck (``scripts/strict_antenna.py``) finds
 one net on r10's GDS: an input of SRAM 7 at x = 2,124 um, with a cumulative
 ratio of 227.6 after Metal3 and 244.2 after Metal4 (the rule is 200, and 220
-may stand). The SRAM's own metal on that pin counts 60 in the deck and about 9
-in its LEF. This is the check's failing case.
+may stand). The deck counts 60.5 up to Metal2 on that net, and the SRAM's LEF
+gives its pin about 9 in the macro's own Metal2. This is the check's failing
+case.
 
 Runs
 ----
