@@ -79,6 +79,18 @@ if {[setting HOLD_ON_PLACEMENT]} {
   detailed_placement
   global_route -congestion_iterations 50 -congestion_report_file [report_file congestion_repair_timing.rpt] \
     {*}$congestion {*}$timing_driven
+
+  # The hold cells and that route moved wires: r17's route after it read
+  # 57 slews over the limit (up to 4.3 ns) and -1.748 ns of setup, where the
+  # repair before it had ended at -1.668 ns. Slew, capacitance and setup are
+  # repaired again on its parasitics, with a margin on the electrical limits
+  # for the extraction's longer wires.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_setup 0.1
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file congestion_repair_final.rpt] {*}$congestion
 } else {
   repair_timing -hold -hold_margin 0.1
   global_route -start_incremental
@@ -115,8 +127,11 @@ detailed_route -output_drc $drc_report -verbose 1
 
 # Each round of diode repair needs another detailed route, so three rounds
 # at most. Whatever is left is in the report.
+# Where overflow is allowed, the repair's own reroute must allow it too,
+# or it marks the guides congested and the detailed route refuses them
+# (DRT-0352, r17).
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$congestion
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
 }
