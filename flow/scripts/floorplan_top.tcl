@@ -123,6 +123,62 @@ proc region_of {name} {
   return $found
 }
 
+# A register of EAST_CONES goes to the decoder end with the gates of its
+# input cone, up to the registers, ports and blocks that feed it. The
+# reprocessor's go register decides each round from fec_ready and the output
+# FIFO's count, both at the east edge, while its output has a whole cycle
+# to reach the middle. Placed with the middle, its cone ran from the east
+# pin to the first cluster's street, 2.3 mm, and missed by 1.4 ns (r17).
+set cone_region [dict create]
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+foreach prefix [setting EAST_CONES] {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[is_register [$inst getMaster]] && ($name eq $prefix || [string first "$prefix\$" $name] == 0)} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "EAST_CONES: no register named $prefix"
+  }
+  set front $found
+  set depth 0
+  while {[llength $front] > 0 && $depth < 12} {
+    set next {}
+    foreach inst $front {
+      set name [plain_name $inst]
+      if {[dict exists $cone_region $name]} continue
+      dict set cone_region $name decoder_end
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {[$driver getIoType] ne "OUTPUT"} continue
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[$master isBlock] || [is_register $master]} continue
+          lappend next $source
+        }
+      }
+    }
+    set front $next
+    incr depth
+  }
+}
+puts "East cones: [dict size $cone_region] cells"
+proc region_of_inst {inst} {
+  set name [plain_name $inst]
+  if {[dict exists $::cone_region $name]} {
+    return [dict get $::cone_region $name]
+  }
+  return [region_of [$inst getName]]
+}
+
 set region_area [dict create channelizer_end 0.0 middle 0.0 selector 0.0 decoder_end 0.0]
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -134,7 +190,7 @@ foreach inst [$block getInsts] {
       set master $scan
     }
   }
-  set side [region_of [$inst getName]]
+  set side [region_of_inst $inst]
   dict set region_area $side [expr {[dict get $region_area $side] + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
@@ -176,7 +232,7 @@ foreach name {channelizer_end middle selector decoder_end} left [lrange $cuts 0 
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  [$block findGroup [region_of [$inst getName]]] addInst $inst
+  [$block findGroup [region_of_inst $inst]] addInst $inst
 }
 
 # SRAM CLUSTERS
