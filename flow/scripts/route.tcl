@@ -83,11 +83,16 @@ if {[setting HOLD_ON_PLACEMENT]} {
   # The hold cells and that route moved wires: r17's route after it read
   # 57 slews over the limit (up to 4.3 ns) and -1.748 ns of setup, where the
   # repair before it had ended at -1.668 ns. Slew, capacitance and setup are
-  # repaired again on its parasitics, with a margin on the electrical limits
-  # for the extraction's longer wires.
+  # repaired again on its parasitics. The electrical limits get a margin of
+  # 30%, since at 10% the route kept nets that a 1-drive gate drove at
+  # 2.1 ns through 0.17 pF, one of them 1.3 ns short of setup (r19). Hold is
+  # then repaired on the same parasitics, where the FIFO's gated clocks
+  # left -0.28 ns at fast that placement estimates had not shown (r19);
+  # few endpoints remain by then.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 30 -cap_margin 30
   repair_setup 0.1
+  repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [report_file congestion_repair_final.rpt] {*}$congestion
