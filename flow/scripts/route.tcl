@@ -104,14 +104,11 @@ if {[setting HOLD_ON_PLACEMENT]} {
 }
 
 # ANTENNAS
-# Diodes go in now, so that detailed routing sees them. Its own check
-# after routing catches what is left. Where overflow is allowed, each of the
-# repair's incremental routes repeats the overflow iterations (30 minutes
-# without an end on r16), so such a level leaves the diodes to the rounds
-# after detailed routing.
-if {$congestion eq ""} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-}
+# Diodes go in now, so that detailed routing sees them. Where overflow is
+# allowed, the repair's reroute allows it too: without that it repeated the
+# overflow iterations for 30 minutes (r16), and marked the guides congested,
+# which the detailed route then refused (DRT-0352, r17).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$congestion
 check_placement -verbose
 global_connect
 
@@ -130,12 +127,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 set drc_report [report_file route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
-# Each round of diode repair needs another detailed route, so three rounds
-# at most. Whatever is left is in the report.
-# Where overflow is allowed, the repair's own reroute must allow it too,
-# or it marks the guides congested and the detailed route refuses them
-# (DRT-0352, r17).
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# Each round of diode repair needs another detailed route, so
+# ANTENNA_ROUNDS at most. Whatever is left is in the report. At the top,
+# the detailed route of the first such round had not ended after 45
+# minutes (r19), where the first route took 20.
+for {set round 1} {$round <= [setting ANTENNA_ROUNDS] && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$congestion
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
