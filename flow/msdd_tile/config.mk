@@ -61,5 +61,3 @@ export GLOBAL_ROUTE_CONGESTION = fail
 # The tile closed with the platform's nominal estimates (r09).
 export ROUTE_CORNER_RC = 0
 export HOLD_ON_PLACEMENT = 0
-# Rounds of diode repair after detailed routing, each with its own detailed route
-export ANTENNA_ROUNDS = 3

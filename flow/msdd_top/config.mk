@@ -100,5 +100,3 @@ export ROUTE_THREADS = 8
 export GLOBAL_ROUTE_CONGESTION = allow
 export ROUTE_CORNER_RC = 1
 export HOLD_ON_PLACEMENT = 1
-# Rounds of diode repair after detailed routing, each with its own detailed route
-export ANTENNA_ROUNDS = 0

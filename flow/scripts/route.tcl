@@ -83,16 +83,11 @@ if {[setting HOLD_ON_PLACEMENT]} {
   # The hold cells and that route moved wires: r17's route after it read
   # 57 slews over the limit (up to 4.3 ns) and -1.748 ns of setup, where the
   # repair before it had ended at -1.668 ns. Slew, capacitance and setup are
-  # repaired again on its parasitics. The electrical limits get a margin of
-  # 30%, since at 10% the route kept nets that a 1-drive gate drove at
-  # 2.1 ns through 0.17 pF, one of them 1.3 ns short of setup (r19). Hold is
-  # then repaired on the same parasitics, where the FIFO's gated clocks
-  # left -0.28 ns at fast that placement estimates had not shown (r19);
-  # few endpoints remain by then.
+  # repaired again on its parasitics, with a margin on the electrical limits
+  # for the extraction's longer wires.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 30 -cap_margin 30
+  repair_design -slew_margin 10 -cap_margin 10
   repair_setup 0.1
-  repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [report_file congestion_repair_final.rpt] {*}$congestion
@@ -104,11 +99,14 @@ if {[setting HOLD_ON_PLACEMENT]} {
 }
 
 # ANTENNAS
-# Diodes go in now, so that detailed routing sees them. Where overflow is
-# allowed, the repair's reroute allows it too: without that it repeated the
-# overflow iterations for 30 minutes (r16), and marked the guides congested,
-# which the detailed route then refused (DRT-0352, r17).
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$congestion
+# Diodes go in now, so that detailed routing sees them. Its own check
+# after routing catches what is left. Where overflow is allowed, each of the
+# repair's incremental routes repeats the overflow iterations (30 minutes
+# without an end on r16), so such a level leaves the diodes to the rounds
+# after detailed routing.
+if {$congestion eq ""} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_placement -verbose
 global_connect
 
@@ -127,11 +125,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 set drc_report [report_file route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
-# Each round of diode repair needs another detailed route, so
-# ANTENNA_ROUNDS at most. Whatever is left is in the report. At the top,
-# the detailed route of the first such round had not ended after 45
-# minutes (r19), where the first route took 20.
-for {set round 1} {$round <= [setting ANTENNA_ROUNDS] && [check_antennas]} {incr round} {
+# Each round of diode repair needs another detailed route, so three rounds
+# at most. Whatever is left is in the report.
+# Where overflow is allowed, the repair's own reroute must allow it too,
+# or it marks the guides congested and the detailed route refuses them
+# (DRT-0352, r17).
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$congestion
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
