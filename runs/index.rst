@@ -142,3 +142,15 @@ reach.
      - -
      - -
      - `r11 <r11_top_selector.rst>`_
+   * - r18 to r21
+     - ``59963c5`` (r19)
+     - top
+     - r19: GDS by the flow, whole sign-off run with ``--record``: setup,
+       hold, capacitance and clock slew missed; DRC and LVS clean
+     - -0.871 (sign-off)
+     - -1.917
+     - -0.049 (fast)
+     - 68 at the first global route, 84 after repair; detailed route 0
+     - 0
+     - 820,735
+     - `r18 <r18_top_first_signoff.rst>`_
