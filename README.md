@@ -115,7 +115,7 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`25b4a3a` it took about 11 minutes, with 14 passed and 0 failed, most of it the
+`f2f4a53` it took about 12 minutes, with 14 passed and 0 failed, most of it the
 top's mutants.
 
 ## Sign-off
