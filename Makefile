@@ -66,10 +66,14 @@ views: layout
 
 # SIGN-OFF
 # The tile is judged first, since the top's run reads the tile's verdict.
-# Our own checks read both runs' layouts and parasitics.
+# Our own checks read both runs' layouts and parasitics. RECORD=--record
+# writes a release run's figures to runs/signoff.csv in place of comparing
+# them.
+RECORD ?=
+
 signoff: views
-	$(SIGNOFF) run signoff/msdd_tile.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/msdd_top.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/msdd_tile.toml -j $(JOBS) $(RECORD)
+	$(SIGNOFF) run signoff/msdd_top.toml -j $(JOBS) $(RECORD)
 	$(MAKE) own-checks
 
 own-checks:

@@ -99,7 +99,8 @@ else
 route: cts
 ROUTE_INPUT := 4_cts.odb
 endif
-$(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SETTINGS) GLOBAL_ROUTE_CONGESTION ROUTE_CORNER_RC HOLD_ON_PLACEMENT,$(BACKEND_INPUTS),$(ROUTE_THREADS)))
+$(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SETTINGS) GLOBAL_ROUTE_CONGESTION ROUTE_CORNER_RC HOLD_ON_PLACEMENT \
+  PORT_BUFFERS ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_LAST_MARGINS,$(BACKEND_INPUTS),$(ROUTE_THREADS)))
 
 # ECO ON EXTRACTED PARASITICS
 # The top repairs what the extraction of its routed database shows, which

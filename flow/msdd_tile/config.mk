@@ -63,3 +63,7 @@ export GLOBAL_ROUTE_CONGESTION = fail
 # The tile closed with the platform's nominal estimates (r09).
 export ROUTE_CORNER_RC = 0
 export HOLD_ON_PLACEMENT = 0
+export PORT_BUFFERS =
+export ROUTE_HOLD_MARGIN = 0.1
+export ROUTE_SETUP_MARGIN = 0.1
+export ROUTE_LAST_MARGINS =

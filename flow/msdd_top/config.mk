@@ -118,6 +118,14 @@ export ROUTE_THREADS = 8
 export GLOBAL_ROUTE_CONGESTION = fail
 export ROUTE_CORNER_RC = 1
 export HOLD_ON_PLACEMENT = 1
+# test_mode is under case analysis, so buffer_ports leaves it alone.
+export PORT_BUFFERS = test_mode
+# Hold margin on placement estimates. At 0.16 ns (r25a) 3,395 endpoints
+# fell under it against 59 at 0.1 ns, 3,061 hold cells went in, and the
+# global route after them overflowed.
+export ROUTE_HOLD_MARGIN = 0.1
+export ROUTE_SETUP_MARGIN = 0.1
+export ROUTE_LAST_MARGINS = -slew_margin 20 -cap_margin 20
 
 # ECO
 # Rounds of repair on the routed database's extracted parasitics. The

@@ -64,6 +64,34 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt] {*}$congestion
 
+# PORT BUFFERS
+# buffer_ports skips inputs under case analysis, so test_mode reached the
+# six tiles and the reset synchronizer straight from its pin, with 3.5 ns of
+# slew at slow (r22). A buffer beside each listed pin gives the repair below
+# a driver whose net it can buffer. It goes in after the first legalization,
+# since insert_buffer legalizes through the detailed placer, which crashed
+# (signal 8) before it had been set up in the session.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+if {[llength [setting PORT_BUFFERS]]} {
+  global_route -start_incremental
+}
+foreach name [setting PORT_BUFFERS] {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
+    error "PORT_BUFFERS names $name, which is not an input of the level"
+  }
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$port getNet] getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_buffer_$name -net_name port_buffered_$name
+}
+if {[llength [setting PORT_BUFFERS]]} {
+  global_route -end_incremental {*}$congestion
+}
+
 estimate_parasitics -global_routing
 repair_setup 0.2
 
@@ -75,7 +103,7 @@ repair_setup 0.2
 # routed again.
 if {[setting HOLD_ON_PLACEMENT]} {
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
   detailed_placement
   global_route -congestion_iterations 50 -congestion_report_file [report_file congestion_repair_timing.rpt] \
     {*}$congestion {*}$timing_driven
@@ -87,12 +115,12 @@ if {[setting HOLD_ON_PLACEMENT]} {
   # for the extraction's longer wires.
   estimate_parasitics -global_routing
   repair_design -slew_margin 10 -cap_margin 10
-  repair_setup 0.1
+  repair_setup [setting ROUTE_SETUP_MARGIN]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [report_file congestion_repair_final.rpt] {*}$congestion
 } else {
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [report_file congestion_repair_timing.rpt] {*}$congestion
@@ -106,6 +134,20 @@ if {[setting HOLD_ON_PLACEMENT]} {
 # after detailed routing.
 if {$congestion eq ""} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
+
+# LAST ELECTRICAL REPAIR
+# The setup repair's incremental route and the diodes move wires once more.
+# After them r22 left the snapshot gate's enable at 0.31 pF on a 1-drive
+# gate, and sign-off found 15 pins over 300 fF that the repair before had
+# passed. A level that gives ROUTE_LAST_MARGINS repairs slew and
+# capacitance again here, with those margins.
+if {[llength [setting ROUTE_LAST_MARGINS]]} {
+  estimate_parasitics -global_routing
+  repair_design {*}[setting ROUTE_LAST_MARGINS]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file congestion_repair_last.rpt] {*}$congestion
 }
 check_placement -verbose
 global_connect
