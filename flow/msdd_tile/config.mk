@@ -63,7 +63,8 @@ export GLOBAL_ROUTE_CONGESTION = fail
 # The tile closed with the platform's nominal estimates (r09).
 export ROUTE_CORNER_RC = 0
 export HOLD_ON_PLACEMENT = 0
-export PORT_BUFFERS =
+export REPAIR_CASE_PORTS =
+export MACRO_TIE_GAP = 0
 export ROUTE_HOLD_MARGIN = 0.1
 export ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_LAST_MARGINS =

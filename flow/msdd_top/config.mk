@@ -118,8 +118,9 @@ export ROUTE_THREADS = 8
 export GLOBAL_ROUTE_CONGESTION = fail
 export ROUTE_CORNER_RC = 1
 export HOLD_ON_PLACEMENT = 1
-# test_mode is under case analysis, so buffer_ports leaves it alone.
-export PORT_BUFFERS = test_mode
+export REPAIR_CASE_PORTS = test_mode 0
+# Halo of 10 um and 2 um more
+export MACRO_TIE_GAP = 12
 # Hold margin on placement estimates. At 0.16 ns (r25a) 3,395 endpoints
 # fell under it against 59 at 0.1 ns, 3,061 hold cells went in, and the
 # global route after them overflowed.

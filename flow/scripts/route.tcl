@@ -54,42 +54,84 @@ global_route -congestion_iterations 50 -congestion_report_file [report_file cong
 estimate_parasitics -global_routing
 set unrepaired [slack_figures]
 
+# Inputs under case analysis are constant to repair_design, which then
+# leaves their nets alone: test_mode reached the six tiles and the reset
+# synchronizer straight from its pin, with 3.5 ns of slew at slow (r22).
+# REPAIR_CASE_PORTS lifts the case analysis of its ports, given with their
+# values, for the electrical repair only.
+proc repair_electrical {args} {
+  foreach {port value} [setting REPAIR_CASE_PORTS] {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} [setting REPAIR_CASE_PORTS] {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # REPAIR ON ROUTED PARASITICS
 # Each repair moves cells, so the nets that legalization touches are routed
 # again before the next step reads their parasitics. The setup margin covers
 # the slow corner's 12% more capacitance and the via resistance, which the
 # estimate leaves out and which cost the reset tree about 0.15 ns.
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt] {*}$congestion
 
-# PORT BUFFERS
-# buffer_ports skips inputs under case analysis, so test_mode reached the
-# six tiles and the reset synchronizer straight from its pin, with 3.5 ns of
-# slew at slow (r22). A buffer beside each listed pin gives the repair below
-# a driver whose net it can buffer. It goes in after the first legalization,
-# since insert_buffer legalizes through the detailed placer, which crashed
-# (signal 8) before it had been set up in the session.
+# TIES AT MACRO PINS
+# Synthesis gives each constant input of an SRAM or a tile a tie cell of
+# its own, and placement left some of them 190 um from their SRAM pins and
+# 1.5 mm from their tile pins. A tie drives weakly and repair_design leaves
+# constant nets alone, so SRAM 6's bit mask inputs missed their slew limit
+# (r22). A level that gives MACRO_TIE_GAP moves each tie whose loads all
+# lie on one macro beside its first pin, that far outside the macro's edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-if {[llength [setting PORT_BUFFERS]]} {
+set gap [expr {round([setting MACRO_TIE_GAP] * $dbu)}]
+if {$gap > 0} {
   global_route -start_incremental
-}
-foreach name [setting PORT_BUFFERS] {
-  set port [$block findBTerm $name]
-  if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
-    error "PORT_BUFFERS names $name, which is not an input of the level"
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend loads $load
+        }
+      }
+    }
+    if {![llength $loads]} continue
+    set macro [[lindex $loads 0] getInst]
+    if {![[$macro getMaster] isBlock]} continue
+    if {[llength [lsearch -all -exact -not [lmap load $loads {$load getInst}] $macro]]} continue
+    set pin [[lindex $loads 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$macro getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set sides [list \
+      [expr {$pin_y - [$box yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $gap - $height}]] \
+      [expr {[$box yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $gap}]] \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - $width}] [expr {$pin_y - $height / 2}]] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] [expr {$pin_y - $height / 2}]]]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+    lassign $nearest x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
   }
-  set box [$port getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$port getNet] getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name port_buffer_$name -net_name port_buffered_$name
-}
-if {[llength [setting PORT_BUFFERS]]} {
-  global_route -end_incremental {*}$congestion
+  puts "ties moved beside their macro pins: $moved"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file congestion_ties.rpt] {*}$congestion
 }
 
 estimate_parasitics -global_routing
@@ -114,7 +156,7 @@ if {[setting HOLD_ON_PLACEMENT]} {
   # repaired again on its parasitics, with a margin on the electrical limits
   # for the extraction's longer wires.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_electrical -slew_margin 10 -cap_margin 10
   repair_setup [setting ROUTE_SETUP_MARGIN]
   global_route -start_incremental
   detailed_placement
@@ -144,7 +186,7 @@ if {$congestion eq ""} {
 # capacitance again here, with those margins.
 if {[llength [setting ROUTE_LAST_MARGINS]]} {
   estimate_parasitics -global_routing
-  repair_design {*}[setting ROUTE_LAST_MARGINS]
+  repair_electrical {*}[setting ROUTE_LAST_MARGINS]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [report_file congestion_repair_last.rpt] {*}$congestion
