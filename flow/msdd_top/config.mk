@@ -129,8 +129,14 @@ export ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_LAST_MARGINS = -slew_margin 20 -cap_margin 20
 
 # ECO
-# Rounds of repair on the routed database's extracted parasitics. The
-# stage only extracts and reports for now: on r22, the detailed route of its
-# first round took 80 minutes for 200 rerouted nets, so that two rounds and
-# sign-off no longer fit a working day's rebuild.
-export ECO_ROUNDS = 0
+# One round of repair on the routed database's extracted parasitics. On
+# r22 the round also buffered for setup and let legalization move any cell,
+# and the 200 nets that it touched took 80 minutes to route again. Setup is
+# now repaired by sizing and pin swaps alone, and only new and resized cells
+# move (r25).
+export ECO_ROUNDS = 1
+# What a round repairs: electrical (slew, capacitance and fanout), setup
+# (sizing and buffering), sizing (setup by sizing and pin swaps only) and
+# hold.
+export ECO_REPAIRS = electrical sizing hold
+export ECO_LOCK_PLACEMENT = 1

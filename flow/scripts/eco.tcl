@@ -58,10 +58,37 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
   }
 
   global_route -start_incremental {*}$congestion
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp
-  repair_timing -hold -hold_margin 0.03
+  if {"electrical" in [setting ECO_REPAIRS]} {
+    repair_design -slew_margin 5 -cap_margin 5
+  }
+  if {"setup" in [setting ECO_REPAIRS]} {
+    repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp
+  }
+  if {"sizing" in [setting ECO_REPAIRS]} {
+    repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp -skip_buffering -skip_buffer_removal
+  }
+  if {"hold" in [setting ECO_REPAIRS]} {
+    repair_timing -hold -hold_margin 0.03
+  }
+
+  # Only new and resized cells move in legalization, so that the wires of
+  # their neighbours stay. On r22 the first round's legalization moved cells
+  # by up to 46 um, and the 200 nets that it touched took 80 minutes to
+  # route again.
+  set locked {}
+  if {[setting ECO_LOCK_PLACEMENT]} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set touched [dict create]
