@@ -168,3 +168,18 @@ reach.
      - 0
      - 803,806
      - `r22 <r22_top_lane_street.rst>`_
+   * - r25
+     - ``376c7f5`` (route stage of ``b313afc``)
+     - top
+     - r25: ties beside their macro pins, electrical repair with
+       ``test_mode``'s case analysis lifted, a last repair before detailed
+       routing, one ECO round with locked placement; GDS by the flow, whole
+       sign-off run with ``--record``: setup missed; hold, electrical and
+       clocks met; DRC and LVS clean; r25a and r25b stopped
+     - -0.085 (sign-off)
+     - -0.195
+     - +0.030 (fast)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - 806,818
+     - `r25 <r25_route_repairs.rst>`_
