@@ -10,8 +10,10 @@ interface notes (Gonbad-MSDD interface), and the behaviour in the
 specification (Gonbad-MSDD detector specification).
 
 The block is not signed off. The tile passed its whole sign-off run (r09). The
-top's whole run (r19) passed DRC, LVS, IR drop and equivalence, and is open on
-setup, hold, capacitance and clock slew (see `Open and not checked`_).
+top's latest whole run (r25) passed every check but setup, which it misses by
+0.085 ns in the reprocessor's lane; the project's own checks on it miss the
+lane's loop balance, the ``core_clk`` insertion delay and skew, and one reset
+path into the tiles (see `Open and not checked`_ and the README).
 
 Every figure names the run it comes from: r09 for the tile (commit
 ``3a599ae``), r19 for the top (first built at commit ``59963c5``), and the
@@ -888,32 +890,23 @@ simulated, and no test patterns have been generated.
 Open and not checked
 ====================
 
-The misses of r19, which ``signoff/pending`` lists with their figures:
+The misses of r25, which ``signoff/pending`` lists with their figures:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - r19
+     - r25
    * - setup at slow (sign-off)
-     - -0.871 ns on 4 endpoints in the reprocessor's lane, 1.917 ns in all
-   * - hold (sign-off)
-     - -0.024 ns at slow, -0.009 ns at typical, -0.049 ns at fast, in both
-       modes; 8 endpoints among the output FIFO's entries at fast
-   * - capacitance (sign-off)
-     - 12 pins over 300 fF at slow, worst 342.0 fF
-   * - clock slew at typical (sign-off)
-     - 172.6 ps against 150 ps on 3 clock pins of the AHB registers
+     - -0.085 ns on 4 endpoints in the reprocessor's lane, from stage 4 into
+       the metric registers, 0.195 ns in all
+   * - loop balance (own check)
+     - the reprocessor's lane spreads over 1.257 ns at slow against 1.0 ns
    * - ``core_clk`` insertion delay and skew (own check)
-     - 3.651 to 4.608 ns at slow, skew 0.958 ns
+     - 3.821 to 4.737 ns at slow, skew 0.915 ns
    * - flat timing over both levels (own check)
-     - the same setup and hold misses; every path across the tile boundary
-       passes
-   * - cloned register loads (own check)
-     - 17 loads on two registers against 16
-   * - strict antenna deck (own check)
-     - a gate inside ``u_tile5`` at a ratio of 1,575.1, an SRAM 5 input at 226.0
-       (limit 220)
+     - the same setup miss, and the reset's recovery into the metric
+       registers of two tiles at -0.023 ns
 
 What was not checked, and why:
 
