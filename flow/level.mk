@@ -128,7 +128,7 @@ finish:
 # ABSTRACT FOR THE LEVEL ABOVE
 abstract: finish
 	@$(STAGE) --name $(DESIGN)-abstract --stamp $(WORK_DIR)/stamps/abstract --log $(WORK_DIR)/logs/7_abstract.log \
-	  --inputs $(SCRIPTS)/abstract.tcl $(COMMON_INPUTS) $(WORK_DIR)/final.odb $(WORK_DIR)/final.spef $(FLOW_SDC) \
+	  --inputs $(SCRIPTS)/abstract.tcl $(COMMON_INPUTS) $(TYPICAL_LIBS) $(ADDITIONAL_FAST_LIBS) $(WORK_DIR)/final.odb $(WORK_DIR)/final.spef $(FLOW_SDC) \
 	  --outputs $(WORK_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(WORK_DIR)/$(DESIGN)_$(corner).lib) \
 	  --settings $(COMMON_SETTINGS) $(TIMING_SETTINGS) TYPICAL_LIBS ADDITIONAL_FAST_LIBS --scan-log -- bash -c '\
 	    for corner in slow typ fast; do \
