@@ -20,8 +20,10 @@ CHECKS = [
     ("floorplan", "top", "python3 scripts/check_floorplan.py msdd_top"),
     ("cloned_loads", "tile", "python3 scripts/check_cloned_loads.py msdd_tile"),
     ("cloned_loads", "top", "python3 scripts/check_cloned_loads.py msdd_top"),
-    ("loop_balance", "tile", f"python3 scripts/check_loop_balance.py msdd_tile --input {TILE}/final.odb --spef {TILE}/final.spef"),
-    ("loop_balance", "top", f"python3 scripts/check_loop_balance.py msdd_top --input {TOP}/final.odb --spef {TOP}/final.spef"),
+    # At slow, on sign-off's slow extraction: r25's lane read 1.257 ns of
+    # spread on the nominal one and 1.417 ns on this.
+    ("loop_balance", "tile", f"python3 scripts/check_loop_balance.py msdd_tile --input {TILE}/final.odb --spef {TILE_RUN}/parasitics/slow_1p08V_125C.spef"),
+    ("loop_balance", "top", f"python3 scripts/check_loop_balance.py msdd_top --input {TOP}/final.odb --spef {TOP_RUN}/parasitics/slow_1p08V_125C.spef"),
     ("insertion_delay", "top", f"python3 scripts/insertion_delay.py --level top {RUNS} --jobs 2 --out build/own_checks/flat"),
     ("flat_timing", "top", f"python3 scripts/flat_timing.py --level top {RUNS} --jobs 2 --out build/own_checks/flat"),
     ("scan_shift", "tile", f"python3 scripts/scan_shift.py {TILE_RUN}/layout/final.v --out build/own_checks/scan_tile"),
