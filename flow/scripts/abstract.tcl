@@ -28,26 +28,7 @@ foreach {name value} [setting SDC_VARIABLES] {
 }
 set ::clock_tree_built 1
 read_sdc $views_sdc
-
-# PARASITICS OF THE VIEW'S CORNER
-# Sign-off scales the capacitance of the nominal extraction by 1.12 at the
-# slow corner and by 0.88 at the fast one, and so does each view. Read
-# nominal at every corner, the tile's slow view in r25's run gave core_rst_n a
-# setup constraint of 2.491 ns against 2.624 ns from the scaled extraction,
-# and the top missed the reset's recovery into two tiles in flat timing.
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set handle [open [file rootname $::env(STAGE_INPUT)].spef]
-set nominal [read $handle]
-close $handle
-if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
-  error "the extraction has no capacitance unit of 1 PF"
-}
-set views_spef [file rootname $::env(STAGE_OUTPUT)]_views_$corner.spef
-set handle [open $views_spef w]
-puts -nonewline $handle $scaled
-close $handle
-read_spef $views_spef
-file delete $views_spef
+read_spef [file rootname $::env(STAGE_INPUT)].spef
 
 # VIEWS FOR THE TOP
 # Each corner's timing model is written in a session of its own, since with
