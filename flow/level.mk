@@ -108,7 +108,7 @@ $(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SE
 ifeq ($(LEVEL),top)
 .PHONY: eco
 eco: route
-$(eval $(call openroad_stage,eco,eco,5_route.odb,5_1_eco.odb,$(BACKEND_SETTINGS) ECO_ROUNDS ECO_REPAIRS ECO_LOCK_PLACEMENT,$(BACKEND_INPUTS) $(SCRIPTS)/extract.tcl,$(ROUTE_THREADS)))
+$(eval $(call openroad_stage,eco,eco,5_route.odb,5_1_eco.odb,$(BACKEND_SETTINGS) ECO_ROUNDS ECO_REPAIRS ECO_LOCK_PLACEMENT ECO_LOOP_STAGES ECO_LOOP_SPREAD,$(BACKEND_INPUTS) $(SCRIPTS)/extract.tcl,$(ROUTE_THREADS)))
 finish: eco
 FINISH_INPUT := 5_1_eco.odb
 else

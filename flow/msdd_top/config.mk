@@ -129,14 +129,23 @@ export ROUTE_SETUP_MARGIN = 0.1
 export ROUTE_LAST_MARGINS = -slew_margin 20 -cap_margin 20
 
 # ECO
-# One round of repair on the routed database's extracted parasitics. On
-# r22 the round also buffered for setup and let legalization move any cell,
-# and the 200 nets that it touched took 80 minutes to route again. Setup is
-# now repaired by sizing and pin swaps alone, and only new and resized cells
-# move (r25).
-export ECO_ROUNDS = 1
+# Rounds of repair on the routed database's extracted parasitics. On r22 a
+# round that buffered for setup and let legalization move any cell touched
+# 200 nets, which took 80 minutes to route again; only new and resized cells
+# now move. r25's one round, which repaired setup by sizing alone and was
+# timed with the flow's early capture of loop stages 3 and 4, left setup
+# 0.085 ns short at sign-off and the loop's spread at 1.417 ns. On r25's
+# routed database a round that also buffers for setup started its second
+# round 0.105 ns nearer the loop targets than one that only sized (r26
+# probes d and c). A second round repairs on the wires of the first.
+export ECO_ROUNDS = 2
 # What a round repairs: electrical (slew, capacitance and fanout), setup
 # (sizing and buffering), sizing (setup by sizing and pin swaps only) and
 # hold.
-export ECO_REPAIRS = electrical sizing hold
+export ECO_REPAIRS = electrical setup hold
 export ECO_LOCK_PLACEMENT = 1
+# The reprocessor's loop stages, and the spread of their worst setup slacks
+# that each round's setup repair aims at: 0.8 ns leaves 0.2 ns of the loop
+# balance's 1.0 ns to the new wires.
+export ECO_LOOP_STAGES = u_reproc/u_lane/loop_s1_* u_reproc/u_lane/loop_s2_* u_reproc/u_lane/loop_s3_* u_reproc/u_lane/loop_s4_*
+export ECO_LOOP_SPREAD = 0.8

@@ -24,6 +24,12 @@ proc extract_corners {name} {
   set ::env(EXTRACT_OUTPUT) $name.spef
   exec openroad -no_init -no_splash -threads 4 -exit $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
   file delete $name.odb
+  # The repairs estimate the wires of each net that they change, and with
+  # no estimate set they take none: on r25's routed lane, sizing then saw
+  # 0.25 ns more slack at the fourth loop stage than the same cells had on
+  # the extracted wires. Placement estimates first, read over by the
+  # extraction, give changed nets a wire.
+  estimate_parasitics -placement
   read_corner_parasitics $name.spef
 }
 
@@ -36,6 +42,54 @@ proc electrical_misses {file} {
   return $misses
 }
 
+# LOOP BALANCE TARGETS
+# ECO_LOOP_STAGES names the register patterns of a loop's stages, and
+# ECO_LOOP_SPREAD the spread of their worst setup slacks at slow that the
+# round's setup repair aims at (the loop balance allows 1.0 ns). The flow's
+# constraints capture stages 3 and 4 early for the repairs before routing;
+# here every stage is first timed without uncertainty on its clock pins,
+# which moves all stages alike and leaves their spread as sign-off's. A
+# stage whose worst slack lies more than the spread below the best one's
+# then gets the difference as setup uncertainty, so that it alone fails
+# until repair lifts it.
+proc loop_stage_slacks {stages} {
+  set slacks {}
+  foreach pattern $stages {
+    set pins [get_pins $pattern/D]
+    if {![llength $pins]} {
+      error "ECO_LOOP_STAGES: no data pins match $pattern/D"
+    }
+    set worst 1e30
+    foreach pin $pins {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
+proc set_loop_targets {} {
+  set stages [setting ECO_LOOP_STAGES]
+  if {![llength $stages]} {
+    return {}
+  }
+  foreach pattern $stages {
+    set_clock_uncertainty -setup 0 [get_pins $pattern/CLK]
+  }
+  set slacks [loop_stage_slacks $stages]
+  set target [expr {[tcl::mathfunc::max {*}$slacks] - [setting ECO_LOOP_SPREAD]}]
+  set lines {}
+  foreach pattern $stages slack $slacks {
+    if {$slack < $target} {
+      set_clock_uncertainty -setup $target [get_pins $pattern/CLK]
+      lappend lines [format "loop stage %s: worst slack %.3f ns without uncertainty, repaired to %.3f ns" $pattern $slack $target]
+    } else {
+      lappend lines [format "loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
+    }
+  }
+  return $lines
+}
+
 # ECO ROUNDS
 # Each round repairs on the extracted parasitics of both corners, which the
 # route stage only estimated: the bank read data and the output FIFO's
@@ -45,6 +99,10 @@ proc electrical_misses {file} {
 set history {}
 for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
   extract_corners ${base}_round$round
+  foreach line [set_loop_targets] {
+    lappend history $line
+    puts $line
+  }
   set figures [slack_figures]
   set misses [electrical_misses [report_file eco_electrical_round$round.rpt]]
   lappend history [format "round %d on extracted parasitics: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
@@ -65,7 +123,7 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
     repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp
   }
   if {"sizing" in [setting ECO_REPAIRS]} {
-    repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp -skip_buffering -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_last_gasp -skip_buffering -skip_buffer_removal
   }
   if {"hold" in [setting ECO_REPAIRS]} {
     repair_timing -hold -hold_margin 0.03
@@ -135,6 +193,14 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
 # SUMMARY
 if {$round > [setting ECO_ROUNDS]} {
   extract_corners ${base}_final
+  if {[llength [setting ECO_LOOP_STAGES]]} {
+    foreach pattern [setting ECO_LOOP_STAGES] {
+      set_clock_uncertainty -setup 0 [get_pins $pattern/CLK]
+    }
+    foreach pattern [setting ECO_LOOP_STAGES] slack [loop_stage_slacks [setting ECO_LOOP_STAGES]] {
+      lappend history [format "after the last round: loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
+    }
+  }
   set figures [slack_figures]
   set misses [electrical_misses [report_file eco_electrical_final.rpt]]
   lappend history [format "after the last round: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
