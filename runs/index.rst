@@ -183,3 +183,18 @@ reach.
      - 0
      - 806,818
      - `r25 <r25_route_repairs.rst>`_
+   * - r26
+     - ``3e1e8cc`` (sign-off at ``4795dc1``)
+     - tile, top
+     - release run from a clean clone: the tile again r09's layout, SIGNOFF
+       PASS; the top routed as r25, an ECO stage of two rounds with loop
+       balance targets; whole sign-off runs of both levels with
+       ``--record``; own checks miss loop balance, insertion delay and the
+       flat reset path into two tiles
+     - +0.001 (sign-off)
+     - 0
+     - +0.011 (fast)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - 807,049
+     - `r26 <r26_release.rst>`_

@@ -12,82 +12,85 @@ port.
 
 ![Top level, routed](doc/images/top_routed.png)
 
-The routed top of r25 (drawn by `scripts/layout_picture.py` from `final.odb`):
-tiles in light grey, SRAMs in dark grey, and the top's cells coloured by unit
-(reprocessor red, with its lane in the second cluster's street and its output
-FIFO at the east end; control blue, fill writer orange, feeder green,
-selector purple in its strip at the middle's east end, bank registers olive).
+The routed top of r26, the release run (drawn by `scripts/layout_picture.py`
+from `final.odb`): tiles in light grey, SRAMs in dark grey, and the top's
+cells coloured by unit (reprocessor red, with its lane in the second
+cluster's street and its output FIFO at the east end; control blue, fill
+writer orange, feeder green, selector purple in its strip at the middle's
+east end, bank registers olive).
 
-**Status: not signed off, and release 1.0 not made.** The tile is signed off:
-a whole sign-off run with its record gave SIGNOFF PASS (r09's layout, run
-again at commit `25a0ea7` with the sign-off configuration that this commit
-still has, which feeds its supply at the top's TopMetal1 crossings). The top is routed to GDS by this
-commit's flow (r25), and a whole sign-off run of it is recorded in
-`runs/signoff.csv`: SIGNOFF OPEN, with only `slack` open (setup at slow by
-0.085 ns on four endpoints of the reprocessor's lane, from stage 4 into the
-metric registers). Hold, the electrical limits and the clock limits now pass
-(r22 missed all three). The project's own checks miss the loop balance in the
-reprocessor's lane (spread 1.257 ns over 1.0 ns), the `core_clk` insertion
-delay and skew (3.821 to 4.737 ns, skew 0.915 ns, over the limits of 4.6 ns
-and 0.7 ns) and flat timing (the same setup miss, and the reset's recovery
-into two tiles at -0.023 ns). Cloned loads, scan shift, four-state,
-floorplan, the supply feed points and the strict antenna deck pass. Every
-miss stands in `signoff/pending` with its figure. The RTL is frozen and
-unchanged since commit `cc7adfd`; the outlines of both levels are fixed in
-the specification (Sizes, Outlines at RTL freeze). Figures below come from
-commit `376c7f5` and the runs named, unless a row names another commit.
+**Status: release 1.0 (tag `v1.0`), from release run r26. Both levels pass
+the `signoff` command (SIGNOFF PASS, tile and top), but the block is not
+signed off in full: three of the project's own checks miss.** r26 built both
+levels from an empty build folder in a clean clone, ran `signoff run
+--record` on each (figures in `runs/signoff.csv`) and the project's own
+checks. Its layout was made by the flow of commit `3e1e8cc`, and the top's
+sign-off and the own checks ran on the checkout of commit `4795dc1`, which
+changes no stage's input; `runs/r26_release.rst` says how the clone was
+advanced during the run. Figures below are r26's unless a row names another
+run. The top's setup at slow is
+met by +0.001 ns, hold by +0.011 ns at fast. The own checks miss:
 
-Release 1.0 is not made. Two rebuilds from clean checkouts were started
-and stopped: the first (commit `b79564d`) when the causes of
-r22's electrical misses were found and fixed in `b313afc`, the second when
-r25, which ran the same flow a stage ahead, showed worse setup and hold than
-r22 before its ECO round. No release bars were run and no tag exists. The two
-rebuilds reproduced the tile's stage reports through global routing and the
-top's placed database bit for bit.
+- the loop balance in the reprocessor's lane: 1.735 / 1.534 / 2.321 /
+  1.207 ns over its four stages at slow, a spread of 1.114 ns over 1.0 ns;
+- the `core_clk` insertion delay and skew over both levels: 3.819 to
+  4.732 ns, skew 0.914 ns, over the limits of 4.6 ns and 0.7 ns;
+- flat timing: the reset's recovery into the metric registers of two tiles
+  at -0.020 ns (TNS -0.052 ns over 3 endpoints), which the top's sign-off
+  does not see, since it times the tile by its timing view, and that view is
+  written from the nominal extraction.
+
+Cloned loads, scan shift, four-state, floorplan, the supply feed points and
+the strict antenna deck pass. Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen and unchanged since commit `cc7adfd`; the outlines
+of both levels are fixed in the specification (Sizes, Outlines at RTL
+freeze). The tile of r26 is r09's layout again, bit for bit apart from the
+dates in its GDS and SPEF, so rows that name r09 hold for r26's tile.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs, with their commits, are in
 `runs/index.rst`. The function figures come from commit `cc7adfd`. "sign-off"
-is the recorded run of the `signoff` command; the top's is r25's, and the
-tile's was run again on r09's layout with this commit's configuration.
+is the recorded run of the `signoff` command; both levels' are r26's. r26's
+route stage rebuilt r25's routed top bit for bit, so rows that name r25 for
+stages up to the route hold for r26.
 
 | target | required | measured | run |
 |---|---|---|---|
 | `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.080 ns after the placement stage's repair | r02, r22 |
-| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r09 |
-| tile, sign-off, `shift` | setup and hold met | setup +18.50 ns, hold +0.095 ns (worst corner each); TNS 0 | r09 |
-| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup -0.085 / +1.945 / +2.591 ns, TNS -0.195 ns at slow over 4 endpoints (miss); hold +0.191 / +0.128 / +0.030 ns | r25 |
-| top, sign-off, `shift` | setup and hold met | setup +18.51 ns; hold +0.191 / +0.128 / +0.030 ns at slow / typical / fast | r25 |
-| flat timing over both levels (own script) | no negative slack | tile alone: equal to its sign-off figures; top with six tiles: setup -0.085 ns, TNS -0.256 ns over 7 endpoints at slow (miss), the lane's miss and the reset's recovery into the metric registers of two tiles at -0.023 ns; hold met | r09 data, r25 data |
+| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r09, r26 |
+| tile, sign-off, `shift` | setup and hold met | setup +18.50 ns, hold +0.095 ns (worst corner each); TNS 0 | r09, r26 |
+| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.001 / +1.945 / +2.591 ns; hold +0.198 / +0.090 / +0.011 ns | r26 |
+| top, sign-off, `shift` | setup and hold met | setup +18.50 / +19.12 / +19.48 ns; hold +0.198 / +0.090 / +0.011 ns at slow / typical / fast | r26 |
+| flat timing over both levels (own script) | no negative slack | tile alone: equal to its sign-off figures; top with six tiles: setup -0.020 ns, TNS -0.052 ns over 3 endpoints at slow in `func` (miss), the reset's recovery into the metric registers of two tiles; hold +0.032 ns at fast; `shift` met | r09 data, r26 data |
 | top after the tree, placement parasitics | setup and hold met | setup +0.288 ns, hold +0.085 ns after the root stage's repair | r22 (r25 shares its stages up to the route) |
-| top routed, the flow's own extraction | setup and hold met at slow and fast | before the ECO round setup -0.579 ns, hold -0.137 ns at fast; after it setup -0.658 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold +0.030 ns | r25 |
+| top routed, the flow's own extraction | setup and hold met at slow and fast | before the ECO stage setup -0.579 ns, hold -0.137 ns at fast; after its two rounds setup +0.001 ns with the loop stages' own targets lifted, hold +0.011 ns, 1 electrical miss (a fanout of 9, four of them diodes, which sign-off does not count) | r26 |
 | top route stage, global-route estimates by corner | setup and hold met | setup -0.589 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold -0.771 ns, 0 electrical misses, after repair (miss) | r25 |
 | top at global route | no overflow | 0 at the placement's and at the route stage's first global route; the route stage stops on overflow | r22, r25 |
-| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; our window 3.9 to 4.6 ns | 3.821 to 4.737 ns at slow, skew 0.915 ns (miss): the selector's fifth capture registers latest, behind a clock gate whose clock input net carries 331 fF; tile alone 0.956 to 1.165 ns | r25 data, r09 |
-| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 133.5 ps at typical, mean `core_clk` arrival 4.295 ns at slow, port skew 0.321 ns (limit 0.5 ns) | r09, r25 |
+| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; our window 3.9 to 4.6 ns | 3.819 to 4.732 ns at slow, skew 0.914 ns (miss): the selector's fifth capture registers latest, behind a clock gate whose clock input net carries 331 fF; tile alone 0.956 to 1.165 ns | r26 data, r09 |
+| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 133.5 ps, mean `core_clk` arrival 4.296 ns at slow, port skew 0.477 ns (limit 0.5 ns) | r09, r26 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
 | bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r09, r25 |
 | tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r09 |
-| top routed size | reported | 40,549 cells, 806,818 um2 without fill | r25 |
+| top routed size | reported | 40,559 cells, 807,049 um2 without fill; wire 3,344,200 um | r26 |
 | top's own size | about 14,000 cells | 26,653 cells at synthesis | r22 |
 | tile utilization at start | 58% | 58.10% | r02 |
 | top utilization at start (placeable area) | 52% | 51.84% | r22 |
 | top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r22 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow | stage slacks within 1.0 ns | tile: 0.889 and 0.620 ns; reprocessor: 1.257 ns (1.778 / 1.279 / 2.536 / 1.303 ns) (miss) | r09 data, r25 data |
-| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r09 data, r25 data |
-| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r09, r25 |
-| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r09, r25 |
-| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r09 data, r25 data |
+| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 1.114 ns (1.735 / 1.534 / 2.321 / 1.207 ns) (miss) | r26 data |
+| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r26 data |
+| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r09, r26 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r09, r26 |
+| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r26 data |
 | four-state, control outputs after reset | never unknown | none unknown in 600 cycles | own script |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.191% (2.29 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r09 layout at `25a0ea7`, r25 |
-| power of the workload | reported | tile 28.18 mW; top 206.90 mW in all, of which 170.03 mW in the tiles and SRAMs (each tile at its own run's 28.18 mW) | r09, r25 |
-| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r09, r25 |
-| antennas, sign-off | ratio limits | tile and top pass (the tile's inputs are not checked for want of gate areas in its LEF) | r09, r25 |
-| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: pass, no item over 200 | r25 data |
-| electrical limits | Liberty and SDC limits | tile pass; top pass: worst capacitance 297 fF at slow, worst slew an SRAM enable at 0.469 ns against 0.595 ns | r09, r25 |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF OPEN (slack open) | r09 layout at `25a0ea7`, r25 |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.191% (2.29 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r09 layout at `25a0ea7`, r26 |
+| power of the workload | reported | tile 28.18 mW; top 206.91 mW in all, the tiles each at their own run's 28.18 mW | r26 |
+| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r26 |
+| antennas, sign-off | ratio limits | tile and top pass (the tile's inputs are not checked for want of gate areas in its LEF) | r26 |
+| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: pass, 0 items | r26 data |
+| electrical limits | Liberty and SDC limits | tile pass; top pass (19 of 19 items) | r26 |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed) | r26 |
 
 Rows marked "data" were made by the project's own scripts on the databases of
 that run (`scripts/check_loop_balance.py`, `scripts/check_cloned_loads.py`,
@@ -124,8 +127,9 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`376c7f5`, with this commit's pending list, it took about 12 minutes, with 14
-passed and 0 failed, most of it the top's mutants.
+`4795dc1`, whose pending list and flow are this commit's, it took about 20
+minutes beside the release run's top sign-off, with 14 passed and 0 failed,
+most of it the top's mutants.
 
 ## Sign-off
 
@@ -154,15 +158,19 @@ GDS, and the supply check failed on r19's database, whose three tile columns
 saw three strap offsets. A check listed in
 `signoff/pending` counts as open, not passed.
 
-A whole `signoff run` of the top took about 63 minutes at ten jobs on r25's
-layout; `drc` was the last check to end, at 3,752 s. The top's route stage
-took 87 minutes in r25 (5,230 s, with three diode rounds), and its placement,
-tree and root stages about a quarter of an hour. The stage after it, `eco`,
-repairs once on the routed top's own extraction (electrical limits, setup by
-sizing and pin swaps, hold), with every unchanged cell locked in
-legalization, routes the touched nets again and reports; it took 28 minutes
-in r25. `make signoff RECORD=--record` writes a run's figures to
-`runs/signoff.csv` in place of comparing them.
+A whole `signoff run` of the top took about an hour at ten jobs (r25: `drc`
+was the last check to end, at 3,752 s). The top's route stage took 87
+minutes in r25 (5,230 s, with three diode rounds) and 65 minutes in r26, and
+its placement, tree and root stages about a quarter of an hour. The stage
+after it, `eco`, runs two rounds on the routed top's own extraction: each
+repairs the electrical limits, then setup by sizing and buffering, then hold,
+with every unchanged cell locked in legalization, and routes the touched
+nets again. Before its setup repair it sets loop balance targets: each loop
+stage of the reprocessor whose worst slack lies more than 0.8 ns below the
+best stage's is given the difference as setup uncertainty
+(`ECO_LOOP_STAGES`, `ECO_LOOP_SPREAD`). It took 3,373 s in r26. `make
+signoff RECORD=--record` writes a run's figures to `runs/signoff.csv` in
+place of comparing them.
 
 Other targets: `make cases` generates the bench's cases with the reference model,
 `make sine` the sine table package, `make tile-place` and `make top-place` run the
