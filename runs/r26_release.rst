@@ -133,6 +133,9 @@ removed (``4795dc1``) and the whole run started again. The own checks'
 pending rows took r26's figures after the run. The tile of r26 equals r09's
 layout (``final.odb``, ``final.v``, the LEF and all three timing views byte
 for byte; the GDS and SPEF differ in their dates).
+At the release commit ``0746d53``, ``make layout`` in the clone found all 39
+stages of both levels up to date, so the layout is the one that commit
+builds.
 
 ECO stage
 ~~~~~~~~~
