@@ -45,13 +45,16 @@ layout:
 	$(MAKE) -C flow $(LEVELS:msdd_%=%-abstract)
 
 # The SPEF of each corner scales the nominal extraction's capacitance as
-# sign-off does: 1.12 at slow, 0.88 at fast.
+# sign-off does: 1.12 at slow, 0.88 at fast, and the Liberty views at slow
+# and fast are the abstract stage's sign-off views, timed on those SPEFs.
 views: layout
 	@for level in $(LEVELS); do \
 	  work=build/flow/$$level; \
 	  mkdir -p $(VIEWS)/$$level && \
 	  cp $$work/final.gds $(VIEWS)/$$level/$$level.gds && \
-	  cp $$work/$$level.lef $$work/$${level}_slow.lib $$work/$${level}_typ.lib $$work/$${level}_fast.lib $(VIEWS)/$$level/ && \
+	  cp $$work/$$level.lef $$work/$${level}_typ.lib $(VIEWS)/$$level/ && \
+	  cp $$work/$${level}_slow_signoff.lib $(VIEWS)/$$level/$${level}_slow.lib && \
+	  cp $$work/$${level}_fast_signoff.lib $(VIEWS)/$$level/$${level}_fast.lib && \
 	  cp $$work/final.v $(VIEWS)/$$level/$$level.v && \
 	  cp $$work/final.spef $(VIEWS)/$$level/$${level}_typ.spef && \
 	  for corner in slow:1.12 fast:0.88; do \

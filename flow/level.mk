@@ -108,7 +108,8 @@ $(eval $(call openroad_stage,route,route,$(ROUTE_INPUT),5_route.odb,$(BACKEND_SE
 ifeq ($(LEVEL),top)
 .PHONY: eco
 eco: route
-$(eval $(call openroad_stage,eco,eco,5_route.odb,5_1_eco.odb,$(BACKEND_SETTINGS) ECO_ROUNDS ECO_REPAIRS ECO_LOCK_PLACEMENT ECO_LOOP_STAGES ECO_LOOP_SPREAD,$(BACKEND_INPUTS) $(SCRIPTS)/extract.tcl,$(ROUTE_THREADS)))
+$(eval $(call openroad_stage,eco,eco,5_route.odb,5_1_eco.odb,$(BACKEND_SETTINGS) ECO_ROUNDS ECO_REPAIRS ECO_LOCK_PLACEMENT ECO_LOOP_STAGES ECO_LOOP_SPREAD \
+  ECO_SLOW_LIBS ECO_FAST_LIBS,$(BACKEND_INPUTS) $(SCRIPTS)/extract.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS),$(ROUTE_THREADS)))
 finish: eco
 FINISH_INPUT := 5_1_eco.odb
 else
@@ -126,13 +127,21 @@ finish:
 	  $(OPENROAD) $(SCRIPTS)/finish.tcl
 
 # ABSTRACT FOR THE LEVEL ABOVE
+# One session a view. The nominal views, timed on the extraction as
+# written, are what the level above places and routes with; the sign-off
+# views at slow and fast, timed on the extraction scaled as sign-off scales
+# it, are what sign-off, the top's ECO stage and the hand-off read.
+ABSTRACT_VIEWS := nominal:slow nominal:typ nominal:fast signoff:slow signoff:fast
 abstract: finish
 	@$(STAGE) --name $(DESIGN)-abstract --stamp $(WORK_DIR)/stamps/abstract --log $(WORK_DIR)/logs/7_abstract.log \
-	  --inputs $(SCRIPTS)/abstract.tcl $(COMMON_INPUTS) $(TYPICAL_LIBS) $(ADDITIONAL_FAST_LIBS) $(WORK_DIR)/final.odb $(WORK_DIR)/final.spef $(FLOW_SDC) \
+	  --inputs $(SCRIPTS)/abstract.tcl $(COMMON_INPUTS) $(TYPICAL_LIBS) $(ADDITIONAL_FAST_LIBS) \
+	    $(wildcard $(foreach lib,$(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS),$(basename $(lib))_signoff.lib)) \
+	    $(WORK_DIR)/final.odb $(WORK_DIR)/final.spef $(FLOW_SDC) \
 	  --outputs $(WORK_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(WORK_DIR)/$(DESIGN)_$(corner).lib) \
+	    $(foreach corner,slow fast,$(WORK_DIR)/$(DESIGN)_$(corner)_signoff.lib) \
 	  --settings $(COMMON_SETTINGS) $(TIMING_SETTINGS) TYPICAL_LIBS ADDITIONAL_FAST_LIBS --scan-log -- bash -c '\
-	    for corner in slow typ fast; do \
-	      env VIEW_CORNER=$$corner STAGE_INPUT=$(WORK_DIR)/final.odb STAGE_OUTPUT=$(WORK_DIR)/$(DESIGN).lef \
+	    for view in $(ABSTRACT_VIEWS); do \
+	      env VIEW_EXTRACTION=$${view%:*} VIEW_CORNER=$${view#*:} STAGE_INPUT=$(WORK_DIR)/final.odb STAGE_OUTPUT=$(WORK_DIR)/$(DESIGN).lef \
 	        $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; \
 	    done'
 

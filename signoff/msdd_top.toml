@@ -19,7 +19,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "msdd_tile"
 lef = "build/flow/msdd_tile/msdd_tile.lef"
 gds = "build/flow/msdd_tile/final.gds"
-lib = { slow = "build/flow/msdd_tile/msdd_tile_slow.lib", typical = "build/flow/msdd_tile/msdd_tile_typ.lib", fast = "build/flow/msdd_tile/msdd_tile_fast.lib" }
+# The tile's views at slow and fast are timed on its extraction scaled as
+# sign-off scales it (the abstract stage's sign-off views).
+lib = { slow = "build/flow/msdd_tile/msdd_tile_slow_signoff.lib", typical = "build/flow/msdd_tile/msdd_tile_typ.lib", fast = "build/flow/msdd_tile/msdd_tile_fast_signoff.lib" }
 
 [[mode]]
 name = "func"

@@ -149,3 +149,10 @@ export ECO_LOCK_PLACEMENT = 1
 # balance's 1.0 ns to the new wires.
 export ECO_LOOP_STAGES = u_reproc/u_lane/loop_s1_* u_reproc/u_lane/loop_s2_* u_reproc/u_lane/loop_s3_* u_reproc/u_lane/loop_s4_*
 export ECO_LOOP_SPREAD = 0.8
+# The libraries that the ECO stage repairs against: the tile's sign-off
+# views, timed on its extraction scaled as sign-off scales it, where the
+# stages before it place and route with the nominal ones. With the nominal
+# slow view, the reset's recovery into two tiles passed at the top's
+# sign-off and missed by 0.020 ns in flat timing over both levels (r26).
+export ECO_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_DIR)/msdd_tile_slow_signoff.lib
+export ECO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_DIR)/msdd_tile_fast_signoff.lib

@@ -6,7 +6,20 @@ read_db $::env(STAGE_INPUT)
 set corner $::env(VIEW_CORNER)
 set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $names $corner].lib
+# VIEW_EXTRACTION names the parasitics that the view is timed on:
+# "nominal" reads the extraction as written, as the level above places and
+# routes with; "signoff" scales its capacitance as sign-off does (1.12 at
+# slow, 0.88 at fast) for the views that sign-off and the hand-off read. A
+# block's view of that kind, where one lies beside its nominal one, is read
+# in its place.
+set extraction $::env(VIEW_EXTRACTION)
+if {$extraction ni {nominal signoff}} {
+  error "VIEW_EXTRACTION must be nominal or signoff, not '$extraction'"
+}
 foreach lib [setting [dict get {slow ADDITIONAL_SLOW_LIBS typ TYPICAL_LIBS fast ADDITIONAL_FAST_LIBS} $corner]] {
+  if {$extraction eq "signoff" && [file exists [file rootname $lib]_signoff.lib]} {
+    set lib [file rootname $lib]_signoff.lib
+  }
   read_liberty $lib
 }
 
@@ -28,7 +41,26 @@ foreach {name value} [setting SDC_VARIABLES] {
 }
 set ::clock_tree_built 1
 read_sdc $views_sdc
-read_spef [file rootname $::env(STAGE_INPUT)].spef
+set spef [file rootname $::env(STAGE_INPUT)].spef
+set suffix ""
+if {$extraction eq "signoff"} {
+  set scales {slow 1.12 fast 0.88}
+  if {![dict exists $scales $corner]} {
+    error "no sign-off scale of the extraction at corner $corner"
+  }
+  set handle [open $spef]
+  set nominal [read $handle]
+  close $handle
+  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $scales $corner] PF" scaled]} {
+    error "$spef has no capacitance unit of 1 PF"
+  }
+  set spef [file rootname $::env(STAGE_OUTPUT)]_${corner}_signoff.spef
+  set handle [open $spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  set suffix _signoff
+}
+read_spef $spef
 
 # VIEWS FOR THE TOP
 # Each corner's timing model is written in a session of its own, since with
@@ -36,7 +68,11 @@ read_spef [file rootname $::env(STAGE_INPUT)].spef
 # models keep the tile's clock tree paths, which the top's tree balances
 # against its own registers.
 set name [setting DESIGN_NAME]
-write_timing_model -library_name ${name}_$corner -cell_name $name [file rootname $::env(STAGE_OUTPUT)]_$corner.lib
+write_timing_model -library_name ${name}_$corner$suffix -cell_name $name [file rootname $::env(STAGE_OUTPUT)]_$corner$suffix.lib
+if {$extraction eq "signoff"} {
+  file delete $spef
+  exit
+}
 write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)
 
 # BLOCKAGE OVER THE WHOLE OUTLINE

@@ -1,15 +1,25 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $::env(STAGE_INPUT)
-read_corner_libraries
+
+# Slow and fast libraries as the route stage reads them, but with the
+# blocks' views that sign-off reads (ECO_SLOW_LIBS, ECO_FAST_LIBS).
+define_corners slow fast
+read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach {corner name} {slow ECO_SLOW_LIBS fast ECO_FAST_LIBS} {
+  foreach lib [setting $name] {
+    read_liberty -corner $corner $lib
+  }
+}
 set ::clock_tree_built 1
 read_constraints
 set_routing_resources
 
 set block [ord::get_db_block]
 
-# The incremental route of a round counts the routed wires of every other
-# net against its capacity, so the overflow that it reports is left to the
+# The global route of a round counts the routed wires of every other net
+# against its capacity, so the overflow that it reports is left to the
 # detailed router, which reports what it cannot clear.
 set congestion -allow_congestion
 set base [file rootname $::env(STAGE_OUTPUT)]
@@ -31,6 +41,19 @@ proc extract_corners {name} {
   # extraction, give changed nets a wire.
   estimate_parasitics -placement
   read_corner_parasitics $name.spef
+}
+
+# What the round compares of each cell: its master, location and
+# orientation, and the net on each of its pins
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] $pins]
 }
 
 # Slew, capacitance and fanout misses at either corner
@@ -112,10 +135,14 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
 
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
-  global_route -start_incremental {*}$congestion
+  # The repairs run outside an incremental global route. Inside one, the
+  # resizer takes each net's route from guides that the router derives from
+  # its detailed wires, and on a rebuild of r26's layout it stopped on the
+  # first net whose wire ends off a pin's position (GRT-0703); with the
+  # window opened after the repairs, 17 new nets got no guides.
   if {"electrical" in [setting ECO_REPAIRS]} {
     repair_design -slew_margin 5 -cap_margin 5
   }
@@ -138,7 +165,7 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-      if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+      if {[lindex [dict get $before $name] 0 0] ne [[$inst getMaster] getName]} continue
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -149,15 +176,22 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
   }
   check_placement -verbose
 
+  # Every net on a pin of a cell that was added, removed, resized, moved or
+  # had its pins swapped loses its wire, as it was before the repairs and as
+  # it is after them.
   set touched [dict create]
+  set now [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
+    dict set now [$inst getName] [cell_state $inst]
+  }
+  foreach states [list $before $now] others [list $now $before] {
+    dict for {name state} $states {
+      if {[dict exists $others $name] && [dict get $others $name] eq $state} continue
+      foreach {pin net_name} [lindex $state 1] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched $net_name $net
+        }
       }
     }
   }
@@ -169,7 +203,9 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental {*}$congestion
+  # A full global route gives guides to the nets without a wire and counts
+  # the wires of the others against the capacity.
+  global_route {*}$congestion
   global_connect
 
   set drc_report [report_file eco_drc_round$round.rpt]
