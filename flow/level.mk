@@ -109,7 +109,7 @@ ifeq ($(LEVEL),top)
 .PHONY: eco
 eco: route
 $(eval $(call openroad_stage,eco,eco,5_route.odb,5_1_eco.odb,$(BACKEND_SETTINGS) ECO_ROUNDS ECO_REPAIRS ECO_LOCK_PLACEMENT ECO_LOOP_STAGES ECO_LOOP_SPREAD \
-  ECO_SLOW_LIBS ECO_FAST_LIBS,$(BACKEND_INPUTS) $(SCRIPTS)/extract.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS),$(ROUTE_THREADS)))
+  ECO_SLOW_LIBS ECO_FAST_LIBS REPAIR_CASE_PORTS,$(BACKEND_INPUTS) $(SCRIPTS)/extract.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS),$(ROUTE_THREADS)))
 finish: eco
 FINISH_INPUT := 5_1_eco.odb
 else
@@ -139,7 +139,7 @@ abstract: finish
 	    $(WORK_DIR)/final.odb $(WORK_DIR)/final.spef $(FLOW_SDC) \
 	  --outputs $(WORK_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(WORK_DIR)/$(DESIGN)_$(corner).lib) \
 	    $(foreach corner,slow fast,$(WORK_DIR)/$(DESIGN)_$(corner)_signoff.lib) \
-	  --settings $(COMMON_SETTINGS) $(TIMING_SETTINGS) TYPICAL_LIBS ADDITIONAL_FAST_LIBS --scan-log -- bash -c '\
+	  --settings $(COMMON_SETTINGS) $(TIMING_SETTINGS) TYPICAL_LIBS ADDITIONAL_FAST_LIBS VIEW_INPUT_SLEW --scan-log -- bash -c '\
 	    for view in $(ABSTRACT_VIEWS); do \
 	      env VIEW_EXTRACTION=$${view%:*} VIEW_CORNER=$${view#*:} STAGE_INPUT=$(WORK_DIR)/final.odb STAGE_OUTPUT=$(WORK_DIR)/$(DESIGN).lef \
 	        $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; \

@@ -23,6 +23,9 @@ export ADDITIONAL_SLOW_LIBS =
 export TYPICAL_LIBS =
 export ADDITIONAL_FAST_LIBS =
 export ADDITIONAL_GDS =
+# The input slew that the sign-off views are written for at slow, and
+# that they give their data inputs as max_transition (abstract.tcl).
+export VIEW_INPUT_SLEW = 0.5
 
 # FLOORPLAN
 export CORE_UTILIZATION = 58

@@ -29,6 +29,9 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_DIR)/msdd_tile_fast.lib
 export TYPICAL_LIBS = $(ADDITIONAL_LIBS) $(TILE_DIR)/msdd_tile_typ.lib
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_DIR)/final.gds
+# The input slew that the sign-off views are written for at slow, and
+# that they give their data inputs as max_transition (abstract.tcl).
+export VIEW_INPUT_SLEW = 0.5
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
@@ -137,8 +140,12 @@ export ROUTE_LAST_MARGINS = -slew_margin 20 -cap_margin 20
 # 0.085 ns short at sign-off and the loop's spread at 1.417 ns. On r25's
 # routed database a round that also buffers for setup started its second
 # round 0.105 ns nearer the loop targets than one that only sized (r26
-# probes d and c). A second round repairs on the wires of the first.
-export ECO_ROUNDS = 2
+# probes d and c). A second round repairs on the wires of the first. With
+# the tiles' sign-off views limiting their inputs' slew, the first round
+# buffered 153 electrical misses and routed 799 nets again, and two rounds
+# left 4 slew misses at tile pins (r27): a third round repairs on the
+# wires of the second.
+export ECO_ROUNDS = 3
 # What a round repairs: electrical (slew, capacitance and fanout), setup
 # (sizing and buffering), sizing (setup by sizing and pin swaps only) and
 # hold.

@@ -62,6 +62,23 @@ if {$extraction eq "signoff"} {
 }
 read_spef $spef
 
+# INPUT SLEW OF THE SIGN-OFF VIEWS
+# A timing model's setup and hold constraints at an input are scalars for
+# the input slew that the model was written at, which is ideal without a
+# driving cell. On r27's top the tiles' inputs were driven with slews of up
+# to 1.7 ns (core_rst_n up to 1.24 ns at slow), and flat timing read the
+# reset's recovery into two tiles 0.147 ns short where the top's sign-off,
+# on the tile's view, passed it. The sign-off views are therefore written
+# with every data input at VIEW_INPUT_SLEW at slow, where setup binds and a
+# slower input gives a larger setup constraint, and at an ideal slew at
+# fast, where hold binds and a faster input gives the larger hold
+# constraint. Both carry VIEW_INPUT_SLEW as the inputs' max_transition, so
+# that the level above must drive them within it.
+set inputs [all_inputs -no_clocks]
+if {$extraction eq "signoff" && $corner eq "slow"} {
+  set_input_transition [setting VIEW_INPUT_SLEW] $inputs
+}
+
 # VIEWS FOR THE TOP
 # Each corner's timing model is written in a session of its own, since with
 # several corners loaded every model takes the slow clock-to-output. The
@@ -71,6 +88,25 @@ set name [setting DESIGN_NAME]
 write_timing_model -library_name ${name}_$corner$suffix -cell_name $name [file rootname $::env(STAGE_OUTPUT)]_$corner$suffix.lib
 if {$extraction eq "signoff"} {
   file delete $spef
+  set lib [file rootname $::env(STAGE_OUTPUT)]_$corner$suffix.lib
+  set handle [open $lib]
+  set view [read $handle]
+  close $handle
+  foreach port $inputs {
+    set pin_name [get_full_name $port]
+    set start [string first "pin(\"$pin_name\")" $view]
+    set direction "direction : input;"
+    set at [string first $direction $view $start]
+    set next [string first "pin(" $view [expr {$start + 1}]]
+    if {$start < 0 || $at < 0 || ($next >= 0 && $next < $at)} {
+      error "the view $lib has no input pin $pin_name"
+    }
+    set at [expr {$at + [string length $direction]}]
+    set view [string replace $view $at $at "\n      max_transition : [setting VIEW_INPUT_SLEW];[string index $view $at]"]
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle $view
+  close $handle
   exit
 }
 write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)
