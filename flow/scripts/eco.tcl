@@ -56,6 +56,35 @@ proc cell_state {inst} {
   return [list [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] $pins]
 }
 
+# A buffer that still drives more than its capacitance limit after
+# repair_design takes the next drive strength. On r27b's third round the
+# input buffer of ahb_hwdata[1], a buf_1 with 0.9 mm of wire to its one
+# load, drove 305 fF against 300 fF at slow, and repair_design found the
+# miss but neither sized nor buffered it. A miss on any other cell stops
+# the stage.
+proc resize_capacitance_misses {file} {
+  report_check_types -max_capacitance -violators > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set strengths {1 2 4 8 16}
+  set done {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> pin_name]} continue
+    if {$pin_name in $done} continue
+    lappend done $pin_name
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> strength]
+        || [set at [lsearch $strengths $strength]] < 0 || $at == [llength $strengths] - 1} {
+      error "capacitance miss at $pin_name ($master) that no larger buffer can take"
+    }
+    set larger sg13g2_buf_[lindex $strengths [expr {$at + 1}]]
+    replace_cell $cell $larger
+    puts "capacitance miss at $pin_name: $master replaced by $larger"
+  }
+}
+
 # Slew, capacitance and fanout misses at either corner
 proc electrical_misses {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
@@ -143,8 +172,20 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
   # its detailed wires, and on a rebuild of r26's layout it stopped on the
   # first net whose wire ends off a pin's position (GRT-0703); with the
   # window opened after the repairs, 17 new nets got no guides.
+  # As in the route stage, the case analysis of REPAIR_CASE_PORTS is lifted
+  # for the electrical repair, which leaves constant nets alone: with the
+  # tiles' sign-off views limiting their inputs' slew, test_mode reached two
+  # tiles at 0.64 and 0.59 ns against 0.5 ns, and its input buffer drove
+  # 307 fF, after two rounds that had kept the case analysis (r27).
   if {"electrical" in [setting ECO_REPAIRS]} {
+    foreach {port value} [setting REPAIR_CASE_PORTS] {
+      unset_case_analysis [get_ports $port]
+    }
     repair_design -slew_margin 5 -cap_margin 5
+    resize_capacitance_misses [report_file eco_capacitance_round$round.rpt]
+    foreach {port value} [setting REPAIR_CASE_PORTS] {
+      set_case_analysis $value [get_ports $port]
+    }
   }
   if {"setup" in [setting ECO_REPAIRS]} {
     repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp
