@@ -181,7 +181,11 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
     foreach {port value} [setting REPAIR_CASE_PORTS] {
       unset_case_analysis [get_ports $port]
     }
-    repair_design -slew_margin 5 -cap_margin 5
+    # The slew margin covers the rerouting of the nets that the repair
+    # buffers, which it times on placement estimates: with 5%, the third
+    # round's repaired tile inputs came out of routing at up to 0.56 ns
+    # against the 0.475 ns aimed at (r27c).
+    repair_design -slew_margin 25 -cap_margin 5
     resize_capacitance_misses [report_file eco_capacitance_round$round.rpt]
     foreach {port value} [setting REPAIR_CASE_PORTS] {
       set_case_analysis $value [get_ports $port]
