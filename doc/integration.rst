@@ -9,17 +9,16 @@ detector: one hard block of 2,824.32 x 1,871.10 um on IHP SG13G2, with six
 interface notes (Gonbad-MSDD interface), and the behaviour in the
 specification (Gonbad-MSDD detector specification).
 
-This is release 1.0 (tag ``v1.0``), from the release run r26. Both levels
-pass the sign-off command: the tile (whose layout is r09's again, bit for bit
-apart from dates) and the top. The block is not signed off in full: the
-project's own checks on r26 miss the reprocessor lane's loop balance, the
-``core_clk`` insertion delay and skew, and one reset path into two tiles in
-flat timing (see `Open and not checked`_ and the README).
+This is release 1.1 (tag ``v1.1``), from the release run r27. Both levels
+pass the sign-off command. The block is not signed off in full: the
+``core_clk`` insertion delay meets the requirement but arrives under the
+project's own window of 3.9 ns at the SRAMs and some registers (see `Open
+and not checked`_ and the README).
 
-Every figure names the run it comes from. r26 is the release run; its tile
-equals r09's layout, so rows that name r09 hold for r26's tile. Rows that
-still name r19 for the top give figures of r19's layout, which r26 did not
-measure again: the port budgets below, which the
+Every figure names the run it comes from. r27 is the release run; its
+tile's sign-off wrote r09's figures, so rows that name r09 hold for r27's
+tile. Rows that still name r19 for the top give figures of r19's layout,
+which r27 did not measure again: the port budgets below, which the
 constraints find on each built tree.
 
 Views
@@ -57,9 +56,13 @@ cells, with the SRAM's views of the same names (its fast view is at -55 C).
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - slow, typical, fast
-     - the abstract stage runs ``write_timing_model`` once per corner, each in
+     - the abstract stage runs ``write_timing_model`` once per view, each in
        an OpenROAD session with only that corner's libraries loaded (cells,
-       and at the top the SRAM's and the tile's of the same corner)
+       and at the top the SRAM's and the tile's of the same corner); the
+       typical view is timed on the nominal extraction, the slow and fast
+       views on the extraction scaled as sign-off scales it (1.12 at slow,
+       0.88 at fast), the slow one with its data inputs at 0.5 ns of slew,
+       and at the top on the tile's views of the same kind (see below)
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - slow, typical, fast
@@ -81,14 +84,23 @@ Points to note about these views:
   the functional periods) without ``set_driving_cell``, since the driving cell
   of the clock port would otherwise be counted into every arc. The models keep the block's clock tree,
   so a clock-to-output includes the insertion delay below.
-- Every timing model reads the nominal SPEF. Sign-off times the slow
-  corner with the extracted capacitance times 1.12 and the fast corner with
-  it times 0.88, so the slow model is somewhat optimistic and the fast one
-  somewhat pessimistic against it. For the tile's ``core_rst_n`` the slow
-  model gives a setup constraint of 2.491 ns, and a model from the scaled
-  extraction 2.624 ns (a probe in r26). A top built on the scaled views
-  overflowed its first global route, so the release keeps the nominal ones;
-  allow 0.13 ns more on paths into the tile's reset at slow.
+- The slow and fast models read the SPEF of their corner, the nominal
+  extraction with its capacitance times 1.12 and 0.88, as sign-off times
+  those corners. The slow model is written with every data input driven at
+  0.5 ns of slew, the fast one with ideal inputs, and both give every data
+  input a ``max_transition`` of 0.5 ns: a model's constraints are scalars
+  for the input slew it was written at, and the chip must drive these
+  inputs within that limit. For the tile's ``core_rst_n`` the slow model
+  gives a setup constraint of 2.811 ns, where one from the scaled
+  extraction with an ideal input gives 2.624 ns and one from the nominal
+  extraction 2.491 ns (probes in r27). The slow model's hold constraints are
+  those of a 0.5 ns input, optimistic for faster inputs; hold binds at fast.
+- The abstract stage also writes views from the nominal extraction with
+  ideal inputs at every corner (``LEVEL_slow.lib`` and so on in the build
+  folder): the top's stages up to the route place and route with the
+  tile's nominal views, since a top built on the scaled ones overflowed its
+  first global route (r26), and its ECO stage and sign-off time it with the
+  sign-off views. ``make views`` hands off the sign-off views.
 - The top's SPEF stops at the tiles' pins. A flat analysis reads the tile's
   SPEF of the same corner once for each of ``u_tile0`` to ``u_tile5``.
 - The resolved SDC counts each port budget from a register of the built
@@ -175,21 +187,18 @@ differ from the database.
      - 0.108% / 0.086%
      - commit ``c00e8bc``, layout r09
    * - top
-     - 501 ``VDD`` and 451 ``VSS`` crossings with r19's TopMetal1 pins (75.6 um
-       pitch)
-     - 0.180% (2.16 mV) / 0.168% (2.01 mV)
-     - 0.175% / 0.164%
-     - commit ``9456297``, layout r19
+     - the crossings of a chip TopMetal2 grid of 10 um straps at 150 um with
+       the top's TopMetal1 straps (``signoff/msdd_top.sources.toml``)
+     - 0.176% (2.11 mV) / 0.187% (2.24 mV)
+     - r19: 0.175% / 0.164%
+     - r27
 
-Together the two levels take 0.29% of the 3%. Most of the top's drop lies in
+Together the two levels take 0.30% of the 3% (r09 and r27). Most of the top's drop lies in
 Metal1 to Metal5 of the spine, so the chip's pitch matters little there: a trial
 with TopMetal2 straps 20 um wide at 300 um gave 0.187%.
 
 Note the following about these figures:
 
-- The top has not been rebuilt with the 72.96 um straps, so its figure on them
-  is not yet measured. Its committed feed points are written for those straps
-  and do not lie on r19's pins, so the top's IR check cannot run on r19.
 - The analysis holds the feed points at the ideal supply. TopVia2 at the
   crossings is not in it: a 2.2 um pin under a 10 um strap takes one column of
   five cuts, about 0.44 ohm, which adds about 0.15 mV at the average crossing
@@ -207,10 +216,11 @@ Pins of ``msdd_top``
 
 .. pin table msdd_top begin
 
-Generated by ``scripts/lef_pins.py`` from ``build/views/msdd_top/msdd_top.lef``
-(r26). The outline is 2824.32 x 1871.10 um. Positions are pin centres in um from
-its lower left corner, x on the south and north edges and y on the west and east
-edges. Rerun the script on a new LEF rather than editing these tables.
+Generated by ``scripts/lef_pins.py`` from
+``/var/cache/gonbad-msdd/buildC/views/msdd_top/msdd_top.lef`` (r27). The outline
+is 2824.32 x 1871.10 um. Positions are pin centres in um from its lower left
+corner, x on the south and north edges and y on the west and east edges. Rerun
+the script on a new LEF rather than editing these tables.
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +435,10 @@ flat analysis and for the tile's own views.
 .. pin table msdd_tile begin
 
 Generated by ``scripts/lef_pins.py`` from
-``build/views/msdd_tile/msdd_tile.lef`` (r26). The outline is 918.72 x 525.42
-um. Positions are pin centres in um from its lower left corner, x on the south
-and north edges and y on the west and east edges. Rerun the script on a new LEF
-rather than editing these tables.
+``/var/cache/gonbad-msdd/buildC/views/msdd_tile/msdd_tile.lef`` (r27). The
+outline is 918.72 x 525.42 um. Positions are pin centres in um from its lower
+left corner, x on the south and north edges and y on the west and east edges.
+Rerun the script on a new LEF rather than editing these tables.
 
 .. list-table::
    :header-rows: 1
@@ -577,8 +587,9 @@ the chip root at the slow corner. Our port budgets assume that the top's
 registers see it 3.9 to 4.6 ns after the chip root, so up to 0.7 ns early and
 never late. The block's own tree gives the arrival below from the ``core_clk``
 pin. The chip's tree should therefore take the ``core_clk`` pin as a sink
-with this insertion delay and feed it 0 to 0.54 ns after the chip root at
-slow, so that the top's mean arrival of 4.296 ns (r26) lands in that window.
+with this insertion delay and feed it 0 to 0.249 ns after the chip root at
+slow, so that no sink of the block arrives later than 4.6 ns; the top's
+mean arrival of 4.130 ns (r27) then lands in that window.
 
 Arrival of the ``core_clk`` rise from the pin, midway between early and late
 (ns):
@@ -595,53 +606,53 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - run
    * - every flop and SRAM of both levels (16,868)
      - slow
-     - 3.819
-     - 4.281
-     - 4.732
-     - 0.914
-     - r26
+     - 3.691
+     - 4.093
+     - 4.351
+     - 0.659
+     - r27
    * - every flop and SRAM of both levels (16,868)
      - fast
-     - 1.627
-     - 1.943
-     - 2.223
-     - 0.596
-     - r26
+     - 1.623
+     - 1.810
+     - 1.919
+     - 0.296
+     - r27
    * - of these, the top's flops (5,994)
      - slow
-     - 3.819
-     - 4.296
-     - 4.732
+     - 3.876
+     - 4.130
+     - 4.351
      -
-     - r26
+     - r27
    * - of these, the SRAMs (8)
      - slow
-     - 3.895
-     - 3.979
-     - 4.039
+     - 3.691
+     - 3.773
+     - 3.849
      -
-     - r26
+     - r27
    * - of these, the tiles' flops (10,866)
      - slow
-     - 4.024
-     - 4.273
-     - 4.430
+     - 3.829
+     - 4.073
+     - 4.246
      -
-     - r26
+     - r27
    * - the top's own registers, SRAMs and tiles left out
      - slow / typical / fast
      -
-     - 4.296 / 2.770 / 1.920
+     - 4.130 / 2.630 / 1.803
      -
      -
-     - r26
+     - r27
    * - the top's port registers, about their mean
      - worst corner
      -
      -
      -
-     - 0.477
-     - r26
+     - 0.254
+     - r27
    * - the tile's flops, from the tile's pin (1,811)
      - slow
      - 0.956
@@ -658,16 +669,17 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - r09
 
 The rows over both levels are the output of the insertion delay check
-(``scripts/insertion_delay.py``) on r26's netlists and SPEFs of both levels.
-The rows of the top's own registers are the figures of r26's sign-off run
-(``clock_arrival_core_clk``, ``clock_skew_ns`` and the port skew items). The
-limit is 4.6 ns with 0.7 ns of skew at slow, and r26 misses both: the
-selector's fifth capture registers, behind their clock gate, are the latest
-(4.732 ns), and ``g_bank[1]``'s write register the earliest (3.819 ns, under
-the window's 3.9 ns).
+(``scripts/insertion_delay.py``) on r27's netlists and SPEFs of both levels.
+The rows of the top's own registers are the figures of r27's sign-off run
+(``clock_arrival_core_clk`` and the port skew items). The limit is 4.6 ns
+with 0.7 ns of skew at slow, which r27 meets. The SRAMs arrive under the
+window's 3.9 ns (3.691 to 3.849 ns), as do some of the
+tiles' registers (from 3.829 ns) and of the top's (from
+3.876 ns); the latest sinks are the feeder's slot 3 index
+registers (4.351 ns).
 
-``fab_clk`` reaches the top's 446 registers at a mean of 1.241, 0.798 and
-0.548 ns at slow, typical and fast (r26). The AHB budgets count from that
+``fab_clk`` reaches the top's 446 registers at a mean of 1.182, 0.759 and
+0.516 ns at slow, typical and fast (r27). The AHB budgets count from that
 mean.
 
 Port budgets
@@ -894,23 +906,17 @@ simulated, and no test patterns have been generated.
 Open and not checked
 ====================
 
-The misses of r26, which ``signoff/pending`` lists with their figures:
+The miss of r27, which ``signoff/pending`` lists with its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - r26
-   * - loop balance (own check)
-     - the reprocessor's lane spreads over 1.114 ns at slow against 1.0 ns
-       (1.735 / 1.534 / 2.321 / 1.207 ns); stage 4 is the lowest
+     - r27
    * - ``core_clk`` insertion delay and skew (own check)
-     - 3.819 to 4.732 ns at slow, skew 0.914 ns
-   * - flat timing over both levels (own check)
-     - the reset's recovery into the metric registers of two tiles at
-       -0.020 ns, 0.052 ns in all over 3 endpoints; the top's sign-off times
-       the tile by its slow view, which is written from the nominal
-       extraction and so does not show it
+     - 3.691 to 4.351 ns at slow, skew 0.659 ns: the requirement
+       is met, the project's window of 3.9 to 4.6 ns is not (the SRAMs at
+       3.691 to 3.849 ns, registers from 3.829 ns)
 
 What was not checked, and why:
 
@@ -921,7 +927,7 @@ What was not checked, and why:
   and sign-off does not judge those models against the tile's layout. Our flat
   timing script covers that, with both levels' netlists and SPEFs.
 - DRC did not check density at either level. At the top, DRC and LVS take the
-  tiles and the SRAMs as black boxes: the tile is checked in its own run (r26),
+  tiles and the SRAMs as black boxes: the tile is checked in its own run (r27),
   and the SRAM is the kit's.
 - Antennas at the tile's inputs are not judged by sign-off, because the tile's
   LEF has no gate areas. The strict antenna deck on the top's GDS sees them.
@@ -937,4 +943,7 @@ What was not checked, and why:
   are the nominal capacitance times 1.12 and 0.88, as noted above.
 - IR drop is static only, with ideal supplies at the supply pins.
 - No run with the release bars (``signoff run --release``) is recorded, since
-  the top is not signed off.
+  one of the project's own checks is open.
+- The sign-off views' slow hold constraints are those of an input driven
+  at 0.5 ns, which is optimistic for inputs driven faster; the fast views,
+  where hold binds, are written for an ideal input.

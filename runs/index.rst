@@ -198,3 +198,59 @@ reach.
      - 0
      - 807,049
      - `r26 <r26_release.rst>`_
+   * - r27a
+     - ``3927e5b`` (stages up to the route at ``2b3c255``)
+     - tile, top
+     - rebuild on a new machine from an empty build folder: the tile as
+       before, SIGNOFF PASS; the top's route differs from r25's and the old
+       ECO stage stops on it (GRT-0703); ECO repairs outside an incremental
+       global route, sign-off views from the scaled extraction, two rounds;
+       whole sign-off: SIGNOFF PASS; own checks miss flat timing (the reset
+       into two tiles, -0.147 ns) and the insertion delay's window
+     - +0.036 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - 806,018
+     - `r27 <r27_rebuild.rst>`_
+   * - r27b
+     - ``3b87208`` (ECO stage of ``3927e5b``)
+     - top
+     - sign-off views written for a 0.5 ns input slew, with that limit on
+       their inputs; two ECO rounds; sign-off fails ``electrical`` (two
+       tiles' ``test_mode`` and ``cfg_data`` slews, one input buffer's
+       capacitance); flat timing passes
+     - +0.088 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - 809,478
+     - `r27 <r27_rebuild.rst>`_
+   * - r27c
+     - ``b409535``
+     - top
+     - ECO with ``test_mode``'s case analysis lifted, capacitance misses
+       sized, three rounds: 5 slew misses at tile inputs left; stopped
+       during sign-off
+     - +0.084 (ECO)
+     - 0
+     - +0.045 (ECO)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - -
+     - `r27 <r27_rebuild.rst>`_
+   * - r27
+     - ``25a7a07``
+     - tile, top
+     - release run: ECO with a slew margin of 25%; whole sign-off runs
+       with ``--record``: tile and top SIGNOFF PASS; own checks: the insertion delay's
+       window missed, the rest pass
+     - +0.113 (sign-off)
+     - 0
+     - +0.041 (fast)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - 812,367
+     - `r27 <r27_rebuild.rst>`_
