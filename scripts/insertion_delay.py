@@ -128,16 +128,30 @@ def insertion_delay(design, roles, out, jobs, edit=None):
     if skew > LIMIT_SKEW:
         failures.append(f"skew {skew:.3f} ns over {LIMIT_SKEW} ns, from {ranked[0][0]} to {ranked[-1][0]}")
 
-    target = low >= TARGET_MIN
+    # The target is the registers' window: the neighbours' registers are
+    # clocked 3.9 to 4.6 ns after the chip's root, and the port budgets count
+    # from ours. The SRAMs may be clocked early within the skew limit (the
+    # architecture, Timing budgets), which the skew limit above judges.
+    registers = [sink for sink in ranked if sink[1] != SRAM]
+    if not registers:
+        failures.append("core_clk reaches no register")
+        return failures
+    register_low = registers[0][2]
+    target = register_low >= TARGET_MIN
     if design["level"] == "top":
-        print(f"target       min {low:.3f} ns (at least {TARGET_MIN}): {'met' if target else 'missed'}")
+        srams = [sink[2] for sink in groups["SRAMs"]]
+        print(f"target       registers' min {register_low:.3f} ns (at least {TARGET_MIN}): "
+              f"{'met' if target else 'missed'}")
+        if srams:
+            print(f"             SRAMs from {min(srams):.3f} ns, which may be early within the skew limit")
         if not target:
-            failures.append(f"insertion delay {low:.3f} ns under the target of {TARGET_MIN} ns at {ranked[0][0]}")
+            failures.append(f"insertion delay {register_low:.3f} ns under the registers' target of {TARGET_MIN} ns "
+                            f"at {registers[0][0]}")
     else:
         # The top's tree adds its own delay ahead of every tile, so the lower
         # bound means nothing for the tile alone.
-        print(f"target       min {low:.3f} ns (at least {TARGET_MIN}): {'met' if target else 'missed'}, "
-              f"judged at the top only")
+        print(f"target       registers' min {register_low:.3f} ns (at least {TARGET_MIN}): "
+              f"{'met' if target else 'missed'}, judged at the top only")
     print()
     return failures
 

@@ -163,3 +163,11 @@ export ECO_LOOP_SPREAD = 0.8
 # sign-off and missed by 0.020 ns in flat timing over both levels (r26).
 export ECO_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_DIR)/msdd_tile_slow_signoff.lib
 export ECO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_DIR)/msdd_tile_fast_signoff.lib
+# The registers' window of core_clk arrivals at slow, from the pin, and the
+# margin kept below its end (clock_window.tcl): the neighbours' registers
+# are clocked 3.9 to 4.6 ns after the chip's root. The first ECO round
+# lengthens the root's delay chain on the routed parasitics until the
+# registers of both levels are centred in it; on r27 the root stage, which
+# times late arrivals on placement estimates, left the tiles' registers
+# from 3.829 ns and the latest sink at 4.351 ns.
+export ECO_CLOCK_WINDOW = 3.9 4.6 0.05

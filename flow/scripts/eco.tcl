@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/clock_window.tcl
 read_db $::env(STAGE_INPUT)
 
 # Slow and fast libraries as the route stage reads them, but with the
@@ -155,12 +156,24 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
     lappend history $line
     puts $line
   }
+  # The first round sets the root delay on the routed parasitics
+  # (clock_window.tcl). The swapped cells join the cells whose nets are
+  # routed again, since their pins' shapes differ a little.
+  set swapped {}
+  if {$round == 1 && [llength [setting ECO_CLOCK_WINDOW]]} {
+    lassign [setting ECO_CLOCK_WINDOW] floor ceiling margin
+    foreach line [advance_clock_root [lsearch -inline [setting ECO_SLOW_LIBS] *msdd_tile_slow*] $floor $ceiling $margin] {
+      lappend history $line
+      puts $line
+    }
+    set swapped $::clock_window_swapped
+  }
   set figures [slack_figures]
   set misses [electrical_misses [report_file eco_electrical_round$round.rpt]]
   lappend history [format "round %d on extracted parasitics: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
     $round {*}$figures $misses]
   puts [lindex $history end]
-  if {[lindex $figures 0] >= 0 && [lindex $figures 2] >= 0 && $misses == 0} break
+  if {[lindex $figures 0] >= 0 && [lindex $figures 2] >= 0 && $misses == 0 && ![llength $swapped]} break
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -225,6 +238,14 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
   # had its pins swapped loses its wire, as it was before the repairs and as
   # it is after them.
   set touched [dict create]
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   set now [dict create]
   foreach inst [$block getInsts] {
     dict set now [$inst getName] [cell_state $inst]
@@ -286,6 +307,11 @@ if {$round > [setting ECO_ROUNDS]} {
   set misses [electrical_misses [report_file eco_electrical_final.rpt]]
   lappend history [format "after the last round: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
     {*}$figures $misses]
+}
+if {[llength [setting ECO_CLOCK_WINDOW]]} {
+  foreach line [clock_window_summary [clock_window_sinks [lsearch -inline [setting ECO_SLOW_LIBS] *msdd_tile_slow*]]] {
+    lappend history "at the end: core_clk at slow: $line"
+  }
 }
 set summary [open [report_file eco_summary.rpt] w]
 foreach channel [list stdout $summary] {
