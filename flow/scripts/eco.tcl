@@ -167,6 +167,13 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
       puts $line
     }
     set swapped $::clock_window_swapped
+    # A swap marks its nets' parasitics as stale, and the repairs then stop
+    # (EST-0104, inconsistent parasitics state). The nets and their pins are
+    # the same, so the round's extraction is read again over new estimates.
+    if {[llength $swapped]} {
+      estimate_parasitics -placement
+      read_corner_parasitics ${base}_round$round.spef
+    }
   }
   set figures [slack_figures]
   set misses [electrical_misses [report_file eco_electrical_round$round.rpt]]
