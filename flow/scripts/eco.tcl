@@ -84,6 +84,7 @@ proc resize_capacitance_misses {file} {
     replace_cell $cell $larger
     puts "capacitance miss at $pin_name: $master replaced by $larger"
   }
+  return [llength $done]
 }
 
 # Slew, capacitance and fanout misses at either corner
@@ -140,6 +141,91 @@ proc set_loop_targets {} {
       lappend lines [format "loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
     }
   }
+  return $lines
+}
+
+# LEGALIZATION AND ROUTING OF A ROUND'S CHANGES
+# before is each cell's state ahead of the changes (cell_state), swapped
+# lists cells whose nets are routed again whatever their state, and tag
+# names the round's reports. Returns the lines for the summary.
+proc reroute_changes {before swapped label tag} {
+  set lines {}
+  # Only new and resized cells move in legalization, so that the wires of
+  # their neighbours stay. On r22 the first round's legalization moved cells
+  # by up to 46 um, and the 200 nets that it touched took 80 minutes to
+  # route again.
+  set locked {}
+  if {[setting ECO_LOCK_PLACEMENT]} {
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[lindex [dict get $before $name] 0 0] ne [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net on a pin of a cell that was added, removed, resized, moved or
+  # had its pins swapped loses its wire, as it was before the repairs and as
+  # it is after them.
+  set touched [dict create]
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set now [dict create]
+  foreach inst [$::block getInsts] {
+    dict set now [$inst getName] [cell_state $inst]
+  }
+  foreach states [list $before $now] others [list $now $before] {
+    dict for {name state} $states {
+      if {[dict exists $others $name] && [dict get $others $name] eq $state} continue
+      foreach {pin net_name} [lindex $state 1] {
+        set net [$::block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched $net_name $net
+        }
+      }
+    }
+  }
+  lappend lines "$label: [dict size $touched] nets routed again"
+  puts [lindex $lines end]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  # A full global route gives guides to the nets without a wire and counts
+  # the wires of the others against the capacity.
+  global_route {*}$::congestion
+  global_connect
+
+  set drc_report [report_file eco_drc_$tag.rpt]
+  detailed_route -output_drc $drc_report -verbose 1
+  if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$::congestion
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  if {![design_is_routed]} {
+    error "nets are left unrouted after $label"
+  }
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  set antennas [check_antennas -report_file [report_file eco_antennas_$tag.rpt]]
+  lappend lines "$label: detailed route with $markers violations, $antennas nets over the antenna ratio"
+  puts [lindex $lines end]
   return $lines
 }
 
@@ -221,82 +307,9 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
     repair_timing -hold -hold_margin 0.03
   }
 
-  # Only new and resized cells move in legalization, so that the wires of
-  # their neighbours stay. On r22 the first round's legalization moved cells
-  # by up to 46 um, and the 200 nets that it touched took 80 minutes to
-  # route again.
-  set locked {}
-  if {[setting ECO_LOCK_PLACEMENT]} {
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-      if {[lindex [dict get $before $name] 0 0] ne [[$inst getMaster] getName]} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  foreach line [reroute_changes $before $swapped "round $round" round$round] {
+    lappend history $line
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Every net on a pin of a cell that was added, removed, resized, moved or
-  # had its pins swapped loses its wire, as it was before the repairs and as
-  # it is after them.
-  set touched [dict create]
-  foreach inst $swapped {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set now [dict create]
-  foreach inst [$block getInsts] {
-    dict set now [$inst getName] [cell_state $inst]
-  }
-  foreach states [list $before $now] others [list $now $before] {
-    dict for {name state} $states {
-      if {[dict exists $others $name] && [dict get $others $name] eq $state} continue
-      foreach {pin net_name} [lindex $state 1] {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set touched $net_name $net
-        }
-      }
-    }
-  }
-  lappend history "round $round: [dict size $touched] nets routed again"
-  puts [lindex $history end]
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  # A full global route gives guides to the nets without a wire and counts
-  # the wires of the others against the capacity.
-  global_route {*}$congestion
-  global_connect
-
-  set drc_report [report_file eco_drc_round$round.rpt]
-  detailed_route -output_drc $drc_report -verbose 1
-  if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$congestion
-    global_connect
-    detailed_route -output_drc $drc_report -verbose 1
-  }
-  if {![design_is_routed]} {
-    error "nets are left unrouted after ECO round $round"
-  }
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  set antennas [check_antennas -report_file [report_file eco_antennas_round$round.rpt]]
-  lappend history "round $round: detailed route with $markers violations, $antennas nets over the antenna ratio"
-  puts [lindex $history end]
 }
 
 # SUMMARY
@@ -314,6 +327,38 @@ if {$round > [setting ECO_ROUNDS]} {
   set misses [electrical_misses [report_file eco_electrical_final.rpt]]
   lappend history [format "after the last round: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
     {*}$figures $misses]
+
+  # FINAL SIZING
+  # The last round's routing can leave a buffer just over its capacitance
+  # limit: on r28b the input buffer of ahb_hwdata[1], a buf_1 with 0.9 mm of
+  # wire to its one load, drove 0.31 pF against 0.30 pF after the third
+  # round. Buffers over their limit then take the next drive strength, and
+  # their nets alone are routed again; a miss on any other cell stops the
+  # stage.
+  if {$misses > 0 && "electrical" in [setting ECO_REPAIRS]} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [cell_state $inst]
+    }
+    foreach {port value} [setting REPAIR_CASE_PORTS] {
+      unset_case_analysis [get_ports $port]
+    }
+    set resized [resize_capacitance_misses [report_file eco_capacitance_final.rpt]]
+    foreach {port value} [setting REPAIR_CASE_PORTS] {
+      set_case_analysis $value [get_ports $port]
+    }
+    lappend history "final sizing: $resized buffers over their capacitance limit"
+    if {$resized > 0} {
+      foreach line [reroute_changes $before {} "final sizing" final] {
+        lappend history $line
+      }
+      extract_corners ${base}_sized
+      set figures [slack_figures]
+      set misses [electrical_misses [report_file eco_electrical_sized.rpt]]
+      lappend history [format "after the final sizing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
+        {*}$figures $misses]
+    }
+  }
 }
 if {[llength [setting ECO_CLOCK_WINDOW]]} {
   foreach line [clock_window_summary [clock_window_sinks [lsearch -inline [setting ECO_SLOW_LIBS] *msdd_tile_slow*]]] {
