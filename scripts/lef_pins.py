@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -194,7 +195,8 @@ def main():
     args = parser.parse_args()
     lef = Path(args.lef).resolve()
     try:
-        label = str(lef.relative_to(ROOT))
+        # The build folder may be a link: the label keeps the path as given.
+        label = str(Path(os.path.abspath(args.lef)).relative_to(ROOT))
     except ValueError:
         label = str(lef)
     label = re.sub(r"^.*?(build/)", r"\1", label)
