@@ -9,17 +9,19 @@ detector: one hard block of 2,824.32 x 1,871.10 um on IHP SG13G2, with six
 interface notes (Gonbad-MSDD interface), and the behaviour in the
 specification (Gonbad-MSDD detector specification).
 
-This is release 1.1 (tag ``v1.1``), from the release run r27. Both levels
-pass the sign-off command. The block is not signed off in full: the
-``core_clk`` insertion delay meets the requirement but arrives under the
-project's own window of 3.9 ns at the SRAMs and some registers (see `Open
-and not checked`_ and the README).
+This is release 1.2 (tag ``v1.2``), from the release run r28d. Both levels
+pass the sign-off command and every one of the project's own checks passes
+on r28d's layout. That layout is not repeated from an empty build folder at
+the same commit: the rebuild r28e gave another routed top, whose clock tree
+misses the insertion delay requirement (see `Open and not checked`_ and the
+README). The views to integrate are r28d's.
 
-Every figure names the run it comes from. r27 is the release run; its
-tile's sign-off wrote r09's figures, so rows that name r09 hold for r27's
-tile. Rows that still name r19 for the top give figures of r19's layout,
-which r27 did not measure again: the port budgets below, which the
-constraints find on each built tree.
+Every figure names the run it comes from. r28d is the release run; it
+routed on r27's build folder, so rows that name r27 for the top's stages up
+to the route hold for r28d, and its tile's sign-off wrote r09's figures, so
+rows that name r09 hold for r28d's tile. Rows that still name r19 for the
+top give figures of r19's layout, which r28d did not measure again: the
+port budgets below, which the constraints find on each built tree.
 
 Views
 =====
@@ -191,9 +193,9 @@ differ from the database.
        the top's TopMetal1 straps (``signoff/msdd_top.sources.toml``)
      - 0.176% (2.11 mV) / 0.187% (2.24 mV)
      - r19: 0.175% / 0.164%
-     - r27
+     - r28d
 
-Together the two levels take 0.30% of the 3% (r09 and r27). Most of the top's drop lies in
+Together the two levels take 0.30% of the 3% (r09 and r28d). Most of the top's drop lies in
 Metal1 to Metal5 of the spine, so the chip's pitch matters little there: a trial
 with TopMetal2 straps 20 um wide at 300 um gave 0.187%.
 
@@ -586,9 +588,10 @@ the chip root at the slow corner. Our port budgets assume that the top's
 registers see it 3.9 to 4.6 ns after the chip root, so up to 0.7 ns early and
 never late. The block's own tree gives the arrival below from the ``core_clk``
 pin. The chip's tree should therefore take the ``core_clk`` pin as a sink
-with this insertion delay and feed it 0 to 0.249 ns after the chip root at
+with this insertion delay and feed it 0 to 0.085 ns after the chip root at
 slow, so that no sink of the block arrives later than 4.6 ns; the top's
-mean arrival of 4.130 ns (r27) then lands in that window.
+registers (4.040 to 4.515 ns, mean 4.292 ns, r28d) and the tiles' (from
+3.990 ns) then land in that window.
 
 Arrival of the ``core_clk`` rise from the pin, midway between early and late
 (ns):
@@ -605,53 +608,53 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - run
    * - every flop and SRAM of both levels (16,868)
      - slow
-     - 3.691
-     - 4.093
-     - 4.351
-     - 0.659
-     - r27
+     - 3.855
+     - 4.240
+     - 4.515
+     - 0.660
+     - r28d
    * - every flop and SRAM of both levels (16,868)
      - fast
-     - 1.623
-     - 1.810
-     - 1.919
-     - 0.296
-     - r27
+     - 1.700
+     - 1.879
+     - 1.976
+     - 0.276
+     - r28d
    * - of these, the top's flops (5,994)
      - slow
-     - 3.876
-     - 4.130
-     - 4.351
+     - 4.040
+     - 4.292
+     - 4.515
      -
-     - r27
+     - r28d
    * - of these, the SRAMs (8)
      - slow
-     - 3.691
-     - 3.773
-     - 3.849
+     - 3.855
+     - 3.935
+     - 4.010
      -
-     - r27
+     - r28d
    * - of these, the tiles' flops (10,866)
      - slow
-     - 3.829
-     - 4.073
-     - 4.246
+     - 3.990
+     - 4.211
+     - 4.341
      -
-     - r27
+     - r28d
    * - the top's own registers, SRAMs and tiles left out
      - slow / typical / fast
      -
-     - 4.130 / 2.630 / 1.803
+     - 4.292 / 2.738 / 1.880
      -
      -
-     - r27
+     - r28d
    * - the top's port registers, about their mean
      - worst corner
      -
      -
      -
-     - 0.254
-     - r27
+     - 0.252
+     - r28d
    * - the tile's flops, from the tile's pin (1,811)
      - slow
      - 0.956
@@ -668,17 +671,18 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - r09
 
 The rows over both levels are the output of the insertion delay check
-(``scripts/insertion_delay.py``) on r27's netlists and SPEFs of both levels.
-The rows of the top's own registers are the figures of r27's sign-off run
+(``scripts/insertion_delay.py``) on r28d's netlists and SPEFs of both levels.
+The rows of the top's own registers are the figures of r28d's sign-off run
 (``clock_arrival_core_clk`` and the port skew items). The limit is 4.6 ns
-with 0.7 ns of skew at slow, which r27 meets. The SRAMs arrive under the
-window's 3.9 ns (3.691 to 3.849 ns), as do some of the
-tiles' registers (from 3.829 ns) and of the top's (from
-3.876 ns); the latest sinks are the feeder's slot 3 index
-registers (4.351 ns).
+with 0.7 ns of skew at slow, which r28d meets, and the registers of both
+levels lie in the window of 3.9 to 4.6 ns; the SRAMs are clocked early
+within the skew limit, as the architecture allows. The latest sinks are
+the feeder's slot 3 index registers (4.515 ns). The ECO stage set the last
+0.157 ns of the root delay on the routed parasitics (two cells of the root
+chain lengthened).
 
-``fab_clk`` reaches the top's 446 registers at a mean of 1.182, 0.759 and
-0.516 ns at slow, typical and fast (r27). The AHB budgets count from that
+``fab_clk`` reaches the top's 446 registers at a mean of 1.181, 0.758 and
+0.516 ns at slow, typical and fast (r28d). The AHB budgets count from that
 mean.
 
 Port budgets
@@ -905,17 +909,21 @@ simulated, and no test patterns have been generated.
 Open and not checked
 ====================
 
-The miss of r27, which ``signoff/pending`` lists with its figures:
+Nothing is open on r28d's layout: ``signoff/pending`` is empty. Open
+beyond it:
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - r27
-   * - ``core_clk`` insertion delay and skew (own check)
-     - 3.691 to 4.351 ns at slow, skew 0.659 ns: the requirement
-       is met, the project's window of 3.9 to 4.6 ns is not (the SRAMs at
-       3.691 to 3.849 ns, registers from 3.829 ns)
+- The layout is not repeated from an empty build folder. r28e, at the same
+  commit, gave another routed top (global route after repair: setup
+  -0.589 ns, hold -0.771 ns, against -0.317 and -0.102 ns), on which
+  ``core_clk`` reaches the top's registers from 3.822 to 4.730 ns, over the
+  4.6 ns limit and the 0.7 ns skew, the ECO stage ends with one fanout miss,
+  and the reprocessor's loop stages spread 1.407 ns. The root delay chain's
+  last cell drives the tree's root buffer 1.3 mm away on one wire, and one
+  delay buffer drives two clock gates 0.9 mm apart; their routed delay
+  follows the route (``runs/r28_release.rst``).
+- The tile's LEF carries no antenna areas on its pins (below). Written into
+  it in r28c, they gave the top the same other route as r28e, and were
+  taken out again.
 
 What was not checked, and why:
 
@@ -926,7 +934,7 @@ What was not checked, and why:
   and sign-off does not judge those models against the tile's layout. Our flat
   timing script covers that, with both levels' netlists and SPEFs.
 - DRC did not check density at either level. At the top, DRC and LVS take the
-  tiles and the SRAMs as black boxes: the tile is checked in its own run (r27),
+  tiles and the SRAMs as black boxes: the tile is checked in its own run (r28d),
   and the SRAM is the kit's.
 - Antennas at the tile's inputs are not judged by sign-off, because the tile's
   LEF has no gate areas. The strict antenna deck on the top's GDS sees them.

@@ -254,3 +254,66 @@ reach.
      - 0
      - 812,367
      - `r27 <r27_rebuild.rst>`_
+   * - r28a
+     - ``76732b3``
+     - top
+     - ECO stage on r27's routed top with the root delay set on routed
+       parasitics: two swaps, then stopped (EST-0104, stale parasitics)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r28 <r28_release.rst>`_
+   * - r28b
+     - ``5f8c3e0``
+     - top
+     - ECO stage on r27's routed top: registers moved into the window; one
+       input buffer left at 0.31 pF against 0.30 pF; stopped during sign-off
+     - +0.083 (ECO)
+     - 0
+     - +0.042 (ECO)
+     - -
+     - 0
+     - -
+     - `r28 <r28_release.rst>`_
+   * - r28c
+     - ``8675f41`` (ECO stage of ``5f8c3e0``)
+     - tile, top
+     - from an empty build folder, with antenna areas on the tile's LEF
+       pins: r25's route; ``core_clk`` 3.827 to 4.732 ns at the first ECO
+       round; stopped
+     - -0.589 (global route)
+     - -2.163
+     - -0.772 (global route)
+     - -
+     - -
+     - -
+     - `r28 <r28_release.rst>`_
+   * - r28d
+     - ``d5dd023``
+     - tile, top
+     - release run on r27's routed top: ECO with the root delay on routed
+       parasitics and the final sizing; whole sign-off runs with
+       ``--record``: tile and top SIGNOFF PASS; every own check passes
+     - +0.083 (sign-off)
+     - 0
+     - +0.042 (fast)
+     - 0 at the first global route; detailed route 0
+     - 0
+     - 812,256
+     - `r28 <r28_release.rst>`_
+   * - r28e
+     - ``d5dd023``
+     - tile, top
+     - from an empty build folder: r25's route; ``core_clk`` from 3.822
+       to 4.730 ns at the first ECO round; the ECO ends with a loop spread
+       of 1.407 ns and one fanout miss
+     - +0.036 (ECO)
+     - 0
+     - +0.025 (ECO)
+     - -
+     - 0
+     - -
+     - `r28 <r28_release.rst>`_
