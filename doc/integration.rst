@@ -915,9 +915,9 @@ beyond it:
 - The layout is not repeated from an empty build folder. r28e, at the same
   commit, gave another routed top (global route after repair: setup
   -0.589 ns, hold -0.771 ns, against -0.317 and -0.102 ns), on which
-  ``core_clk`` reaches the top's registers from 3.822 to 4.730 ns, over the
-  4.6 ns limit and the 0.7 ns skew, the ECO stage ends with one fanout miss,
-  and the reprocessor's loop stages spread 1.407 ns. The root delay chain's
+  ``core_clk`` reaches the top's registers from 3.814 to 4.738 ns, over the
+  4.6 ns limit and the 0.7 ns skew, sign-off fails one antenna (ratio 222
+  against 200), and the reprocessor's loop stages spread 1.394 ns. The root delay chain's
   last cell drives the tree's root buffer 1.3 mm away on one wire, and one
   delay buffer drives two clock gates 0.9 mm apart; their routed delay
   follows the route (``runs/r28_release.rst``).
@@ -949,8 +949,10 @@ What was not checked, and why:
 - The corners' RC: the kit's extraction rules are nominal, so slow and fast
   are the nominal capacitance times 1.12 and 0.88, as noted above.
 - IR drop is static only, with ideal supplies at the supply pins.
-- No run with the release bars (``signoff run --release``) is recorded, since
-  one of the project's own checks is open.
+- The release bars (``signoff run --release``) were run on r28d's layout
+  only, where they passed at both levels (tile 29 passed, top 31 passed);
+  r28e's layout, rebuilt from an empty build folder, fails sign-off and was
+  not run with them.
 - The sign-off views' slow hold constraints are those of an input driven
   at 0.5 ns, which is optimistic for inputs driven faster; the fast views,
   where hold binds, are written for an ideal input.

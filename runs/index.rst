@@ -307,13 +307,13 @@ reach.
    * - r28e
      - ``d5dd023``
      - tile, top
-     - from an empty build folder: r25's route; ``core_clk`` from 3.822
-       to 4.730 ns at the first ECO round; the ECO ends with a loop spread
-       of 1.407 ns and one fanout miss
-     - +0.036 (ECO)
+     - from an empty build folder: r25's route; sign-off tile PASS, top
+       FAIL (``antenna``, one net); own checks miss the insertion delay
+       (3.814 to 4.738 ns), loop balance (1.394 ns) and strict antenna
+     - +0.036 (sign-off)
      - 0
-     - +0.025 (ECO)
+     - +0.025 (fast)
      - -
      - 0
-     - -
+     - 813,610
      - `r28 <r28_release.rst>`_

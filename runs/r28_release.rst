@@ -148,8 +148,34 @@ to 4.730 ns in its first round, made no swap (the centre lay at 4.276 ns),
 and ended with setup +0.036 ns, hold +0.025 ns and one fanout miss
 (``fanout24535/X``, 9 loads against 8); the reprocessor's fourth loop stage
 ended at 1.024 ns against 2.431 ns at the third (spread 1.407 ns, over the
-loop balance's 1.0 ns). Its sign-off and own checks were still running when
-this record was written.
+loop balance's 1.0 ns). Its sign-off with ``--record`` (in its own
+checkout, not committed) and its own checks, run afterwards with ``make
+own-checks``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r28e
+   * - sign-off, tile
+     - SIGNOFF PASS (28 passed)
+   * - sign-off, top
+     - SIGNOFF FAIL: ``antenna``, one net (``net24531`` on Metal3 at
+       ``fanout24171/A``, ratio 222.03 against 200); setup +0.036 ns, hold
+       +0.025 ns; 813,610 um2, 207.01 mW; the other 29 checks pass
+   * - insertion delay and skew
+     - miss: 3.814 to 4.738 ns at slow, skew 0.924 ns; the top's registers
+       from 3.814 ns (``g_bank[1]``'s write register) to 4.738 ns (the
+       selector's fifth capture registers), the tiles' 4.000 to 4.442 ns,
+       the SRAMs 3.870 to 4.022 ns
+   * - loop balance
+     - miss: reprocessor 1.735 / 1.471 / 2.255 / 0.861 ns, spread 1.394 ns
+   * - strict antenna deck
+     - miss: 10 of 34 items over 220 (ratio 222.8 on Metal3 to Metal5 at
+       x = 2,105 um)
+   * - flat timing, cloned loads, floorplan, scan shift, four-state,
+       supply feed points
+     - pass
 
 The release run (r28d)
 ----------------------
@@ -228,4 +254,20 @@ Own checks (``scripts/own_checks.py``), all pass:
      - 0 items (621 s)
 
 The first pass of the own checks ended ``FAIL insertion_delay passes but
-is still listed in signoff/pending``; the row was taken out (``e8f4311``).
+is still listed in signoff/pending``; the row was taken out (``e8f4311``),
+and ``make own-checks`` at that commit ended ``OWN CHECKS PASS`` (strict
+antenna deck 566 s).
+
+With nothing pending, both levels ran the release bars at ``e8f4311`` on
+r28d's build folder (``signoff run signoff/NAME.toml --release --out
+build/signoff/release_NAME``, 4 and 6 jobs)::
+
+    SIGNOFF PASS msdd_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS msdd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``record`` check, which compares the figures with ``runs/signoff.csv``
+as r28d wrote it, passed at both levels.
+
+At ``32a795e``, ``make layout`` finds all 39 stages of both levels up to
+date on a copy of r28d's build folder (with ``openroad`` and ``yosys``
+replaced by a stub that fails, so that no stage could run).

@@ -23,9 +23,11 @@ east end, bank registers olive).
 from the flow of commit `d5dd023`. Both levels pass the `signoff` command
 (SIGNOFF PASS, tile and top, with `--record`), and every one of the
 project's own checks passes on r28d's layout, so `signoff/pending` is
-empty. That layout is not repeated from an empty build folder: a clean
-rebuild at the same commit (r28e) gives another routed top, whose clock
-tree misses the insertion delay requirement (below and under Open).**
+empty; both levels also pass the release bars (`signoff run --release`:
+tile 29 passed, top 31 passed). That layout is not repeated from an empty
+build folder: a clean rebuild at the same commit (r28e) gives another
+routed top, whose clock tree misses the insertion delay requirement and
+whose sign-off fails one antenna (below).**
 
 The top's setup at slow is met by +0.083 ns, hold by +0.042 ns at fast.
 `core_clk` reaches every sink of both levels from 3.855 to 4.515 ns at slow
@@ -52,7 +54,11 @@ setup -0.589 ns, hold -0.771 ns, against r27's -0.317 and -0.102 ns). On
 that route `core_clk` reaches the top's registers from 3.822 to 4.730 ns,
 over 4.6 ns and 0.7 ns: the root chain's last cell drives the tree's root
 buffer 1.3 mm away on one wire (0.625 ns for that stage against 0.419 ns on
-r27's route), and one delay buffer drives two clock gates 0.9 mm apart. The
+r27's route), and one delay buffer drives two clock gates 0.9 mm apart.
+r28e's top then fails sign-off's `antenna` check on one net (ratio 222
+against 200) and misses the insertion delay (3.814 to 4.738 ns, skew
+0.924 ns), the loop balance (spread 1.394 ns) and the strict antenna deck
+(10 items over 220); its tile passes. The
 stage stamps hash inputs, not outputs, so they show that r28d's stages have
 the commit's inputs, not that a rebuild repeats them. `runs/r28_release.rst`
 gives every step and figure of r28a to r28e. Release 1.1 (tag `v1.1`, r27)
@@ -139,9 +145,9 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`3927e5b` with an empty HOME, it took about 9 minutes on this machine beside
-the release run's top flow, with 14 passed and 0 failed, most of it the
-top's mutants (444 s).
+`32a795e` with an empty HOME, it took about 8 minutes on this machine beside
+a top sign-off run, with 14 passed and 0 failed, most of it the top's
+mutants (494 s).
 
 ## Sign-off
 
@@ -170,7 +176,9 @@ but the antenna and supply checks have a `--self-test` that runs it on one
 and passes only if that fails, the antenna check failed on r10's and r19's
 GDS, and the supply check failed on r19's database, whose three tile columns
 saw three strap offsets. A check listed in
-`signoff/pending` counts as open, not passed.
+`signoff/pending` counts as open, not passed. With nothing pending,
+`signoff run signoff/NAME.toml --release` applies the release bars, which
+compare the figures with `runs/signoff.csv`.
 
 On this machine (r28e, from an empty build folder) the tile's stages took
 13 minutes (801 s), the top's route stage 28 minutes (1,668 s) and its
