@@ -51,8 +51,8 @@ the tile's views came out byte for byte as r27's and the top's stage stamps
 up to detailed placement equal r27's, but its placed database differs, and
 its route stage gave r25's and r26's route (global route after repair:
 setup -0.589 ns, hold -0.771 ns, against r27's -0.317 and -0.102 ns). On
-that route `core_clk` reaches the top's registers from 3.822 to 4.730 ns,
-over 4.6 ns and 0.7 ns: the root chain's last cell drives the tree's root
+that route `core_clk` reaches the top's registers from 3.822 to 4.730 ns
+at the ECO stage's first round, over 4.6 ns and 0.7 ns: the root chain's last cell drives the tree's root
 buffer 1.3 mm away on one wire (0.625 ns for that stage against 0.419 ns on
 r27's route), and one delay buffer drives two clock gates 0.9 mm apart.
 r28e's top then fails sign-off's `antenna` check on one net (ratio 222
