@@ -70,9 +70,17 @@ export EAST_MODULES = u_reproc/u_lane_gate u_reproc/u_fifo
 # global route its worst stage read +0.095 ns in the street, and -0.327 ns
 # in a box of its own at the east end with the FIFO in the street (r22),
 # both with the flow's early capture of stages 3 and 4.
+# The street alone held the lane at 70% (155,246 um2 of cells in
+# 221,952 um2); the clock tree and its repair added 21,000 um2 there, 83%
+# with 25 um bins up to 120%, and legalization moved 2,600 of the lane's
+# cells, up to 144 um along their rows. Stage 4 went from 2.082 ns at
+# placement to 0.909 ns after the tree, and sign-off read 0.458 ns against
+# stage 3's 2.300 ns (r30). So the lane's box reaches east past the
+# cluster to LANE_DENSITY; at 0.61 it is as dense as the decoder end's box
+# beside it.
 export LANE_MODULES = u_reproc/u_lane g_bank[4] g_bank[5] g_bank[6] g_bank[7]
 export LANE_SITE = street
-export LANE_DENSITY = 0.57
+export LANE_DENSITY = 0.61
 # Registers that go to the decoder end with their input cones
 export EAST_CONES = u_reproc/go
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_MARGIN REMOVE_ABC_BUFFERS TILE_CHANNEL SPINE_CHANNEL PIN_STRIP CHANNELIZER_END \

@@ -243,9 +243,20 @@ if {[llength [setting LANE_MODULES]]} {
     dict set boxes lane [list $cluster_end $bottom $core_width [expr {$bottom + $height}]]
     dict set boxes decoder_end [list $middle_end $spine_bottom $cluster_end $spine_top]
   } elseif {[setting LANE_SITE] eq "street"} {
+    # The box is as high as the street, and long enough for LANE_DENSITY,
+    # but never shorter than the cluster: past the cluster's east edge it
+    # reaches into the decoder end, whose box then starts at the lane's
+    # end. The rows above and below that reach belong to no box, and take
+    # the clock tree's and the repairs' cells beside the lane.
     set bottom [expr {$stack_bottom + $sram_height + $halo}]
-    dict set boxes lane [list $middle_end $bottom $cluster_end [expr {$bottom + $street - 2 * $halo}]]
-    dict set boxes decoder_end [list $cluster_end $spine_bottom $core_width $spine_top]
+    set height [expr {$street - 2 * $halo}]
+    set lane_end [expr {$middle_end + max($cluster_width,
+      [snap_up [expr {$lane_area / [setting LANE_DENSITY] / $height}] $site_width])}]
+    if {$core_width - $lane_end < 2 * $halo} {
+      error "the lane's box at LANE_DENSITY leaves the decoder end no room"
+    }
+    dict set boxes lane [list $middle_end $bottom $lane_end [expr {$bottom + $height}]]
+    dict set boxes decoder_end [list $lane_end $spine_bottom $core_width $spine_top]
   } else {
     error "LANE_SITE must be east or street"
   }
