@@ -484,3 +484,27 @@ reach.
      - 0
      - 815,145
      - `r30 <r30_eco_estimates.rst>`_
+   * - r31a
+     - ``8a92362`` (from r30's synthesis and tile)
+     - top
+     - ECO stage: lane box to ``LANE_DENSITY`` 0.61; the tree moves 55
+       lane cells over 30 um (r30: 437); loop spread 0.883 ns after the
+       tree, 0.483 ns at the ECO's end; sign-off's slow extraction 0.477 ns
+     - +0.142 (ECO, extracted)
+     - 0
+     - +0.007 (ECO)
+     - 0 at global route; detailed route 0
+     - 0
+     - -
+     - `r31 <r31_lane_box.rst>`_
+   * - r31b
+     - ``8a92362`` with ``LANE_DENSITY = 0.65``
+     - top
+     - route stage, stopped at its first global route
+     - -
+     - -
+     - -
+     - 423 (the first cluster's street)
+     - -
+     - -
+     - `r31 <r31_lane_box.rst>`_
