@@ -771,6 +771,15 @@ into its street or the narrow end. With a 268 um street each SRAM row stands
 about one cell row from the spine's edge, and the wires past each cluster run
 through its street (r10).
 
+The reprocessor's lane keeps its four loop stages together in a box of its
+own in the second cluster's street, with that cluster's bank registers,
+between the read data that feed it and the output FIFO at the east end.
+The box reaches east past the cluster far enough to hold the lane at 61%
+after synthesis, the density of the decoder end beside it. In the street
+alone it was 70% full, the clock tree and its repair took it to 83%, and
+legalization then pushed the lane's cells aside and broke the loop
+balance (r30); at 61% the tree fits beside the lane (r31).
+
 Utilization. The tile's utilization is its cell area over its core. The top's is
 its own cell area over its placeable area: the core less the tiles, the SRAMs and
 their halos, the channels and the pin strip. Both are measured on the synthesized

@@ -508,3 +508,17 @@ reach.
      - -
      - -
      - `r31 <r31_lane_box.rst>`_
+   * - r31
+     - ``295b228``
+     - tile, top
+     - ``make signoff RECORD=--record`` from an empty build folder (133
+       minutes): every database of the top from placement on equal to
+       r31a's; both levels SIGNOFF PASS; OWN CHECKS PASS; loop spread
+       0.477 ns; release bars pass (tile 29, top 31 passed)
+     - +0.142
+     - 0
+     - +0.003 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 832,398
+     - `r31 <r31_lane_box.rst>`_

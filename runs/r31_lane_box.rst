@@ -138,3 +138,47 @@ WNS counts the loop targets that the stage sets:
   2.781 / 2.481 ns (spread 0.483 ns, without the stage's uncertainty);
   ``core_clk`` at slow: registers 4.064 to 4.523 ns, SRAMs 3.928 to
   4.201 ns, tiles 3.933 to 4.291 ns.
+
+r31: the clean rebuild
+----------------------
+
+r31 ran ``make signoff RECORD=--record`` at ``295b228`` (the flow of
+``8a92362``, with ``signoff/pending`` emptied) from an empty build folder,
+in its own checkout, beside r31a's sign-off (133 minutes in all: the
+stages up to both levels' views 76, of which the tile's route 626 s and
+the top's route 1,335 s and ECO 1,919 s; the tile's sign-off 9, the top's
+34 and the own checks 13). Its tile ``final.odb`` is r30's
+(``9b5bb643``), and its top's ``3_place.odb`` (``36764d61``),
+``4_cts.odb`` (``6e5bd2c1``), ``5_route.odb`` (``6d008a04``),
+``5_1_eco.odb`` (``ce02958a``) and ``final.odb`` (``6fb8829d``) are
+r31a's byte for byte.
+
+- ``SIGNOFF PASS msdd_tile: 28 passed`` and ``SIGNOFF PASS msdd_top: 30
+  passed``.
+- Top, sign-off: setup +0.142 / +1.730 / +2.387 ns and hold +0.046 /
+  +0.040 / +0.003 ns at slow / typical / fast in ``func``; ``shift``
+  setup +19.108 ns, hold +0.003 ns; clock slew at most 130.9 ps; port skew
+  0.206 ns; 41,619 cells, 832,398 um2, wire 3,482,922 um; 208.48 mW; IR
+  drop 0.163% (``VDD``) and 0.198% (``VSS``); DRC 0, LVS clean.
+- The worst hold item at fast is a removal check from
+  ``u_core_reset/stage[1]`` into
+  ``u_control/u_cfg_seq/active_enable[10]$_DFF_PN0__clone3`` (+0.003 ns);
+  the ECO stage read +0.007 ns on its own extraction.
+- ``make own-checks``: OWN CHECKS PASS. Loop balance 2.319 / 2.795 /
+  2.623 / 2.330 ns in the reprocessor (spread 0.477 ns), 0.935 and
+  0.692 ns in the tile's lanes; insertion delay 3.928 to 4.523 ns at slow,
+  skew 0.595 ns (the top's registers from 4.064 ns, the tiles' from
+  3.940 ns); flat timing ``func`` setup +0.142 ns, hold +0.004 ns, ``shift``
+  hold +0.003 ns; cloned loads at most 16; scan shift through all 16
+  chains (1,998 flops in each of the top's three ``core_clk`` chains);
+  strict antenna 8 items, none over.
+- Against r30 the top has 2.1% more cell area (832,398 against
+  815,145 um2) and 4.2% more wire (3,482,922 against 3,342,910 um), the
+  lane being longer; setup gained 0.084 ns and hold at fast lost 0.031 ns.
+- Release bars, on r31's build folder with ``--out
+  build/signoff_release/LEVEL``: ``SIGNOFF PASS msdd_tile: 29 passed`` and
+  ``SIGNOFF PASS msdd_top: 31 passed``, against the figures that r31's
+  ``--record`` wrote to ``runs/signoff.csv``. The top's release run notes
+  that it did not run the kit's extra DRC rules, which it leaves out for a
+  release of over 10,000 cells; r31's recorded run ran them (``drc``, 3 of
+  3 items passed).

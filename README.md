@@ -12,44 +12,42 @@ port.
 
 ![Top level, routed](doc/images/top_routed.png)
 
-The routed top of r30, the clean rebuild of commit `4ecfff9` (drawn by
+The routed top of r31, the clean rebuild of commit `295b228` (drawn by
 `scripts/layout_picture.py` from `final.odb`): tiles in light grey, SRAMs
 in dark grey, and the top's cells coloured by unit (reprocessor red, with
-its lane in the second cluster's street and its output FIFO at the
-east end, bank registers olive).
+its lane in the second cluster's street and reaching east past the
+cluster, its output FIFO at the east end, bank registers olive).
 
-**Status: the flow on `main` builds, from an empty build folder, a layout
-that passes the `signoff` command at both levels (r30, `make signoff
-RECORD=--record` at commit `4ecfff9`: SIGNOFF PASS for the tile, and for
-the top once its stale pending rows for `slack` and `clocks` were taken
-out at `cd3e3b3`; see below), with every one of the project's own checks passing
-but one: the reprocessor's loop balance (spread 1.841 ns against 1.0 ns),
-which stays open in `signoff/pending`. So r30 is not signed off in full,
-and no release was tagged from it; the release bars were not run, since
-they need an empty pending list. Release 1.2 (tag `v1.2`, release run
-r28d at `d5dd023`) stays the last release signed off in full: both
-levels SIGNOFF PASS, every own check passing and the release bars passed
-(tile 29, top 31 passed), but that layout is not repeated from an empty
-build folder. The figures in the table are r28d's unless a row names r29
-or r30.**
+**Status: release 1.3 (tag `v1.3`) is signed off. r31, `make signoff
+RECORD=--record` at commit `295b228` from an empty build folder, gave
+SIGNOFF PASS for the tile (28 passed) and for the top (30 passed), every
+one of the project's own checks passed, and the release bars
+(`signoff run --release`) passed at both levels on its build; nothing is
+listed in `signoff/pending`. The figures in the table are r31's unless a
+row names another run, and `runs/signoff.csv` holds r31's recorded
+figures. The commits after `295b228` up to the tag change documents, run
+records and `runs/signoff.csv` only, no file that the flow or sign-off
+reads besides that record.**
 
-r30 ran `make signoff RECORD=--record` at `4ecfff9` from an empty build
-folder, in its own checkout. Its route (`5_route.odb`) equals r29's byte
-for byte; its ECO stage (`runs/r30_eco_estimates.rst`) now estimates the
-nets that it routes again with the route stage's corner figures and 1.15
-times their capacitance (the fit of `flow/scripts/wire_cap_fit.tcl` on
-the lane's 40 worst paths), buffers for setup in its first round only,
-and gives every register clock pin over 0.14 ns of slew at typical a
-buffer of its own. It ended at +0.058 ns of setup and +0.034 ns of hold
-on its extraction, with no electrical miss. The tile's sign-off passed
-(28 passed). The top's sign-off failed only `slack` and `clocks` with
-"nothing fails under the pending row: remove the row"; with the rows
-removed (`cd3e3b3`, which changes no flow file), the top's sign-off was
-run again on r30's build folder (below). r30's ECO and final databases
-equal those of r30q, which ran the same ECO on another build folder, byte
-for byte. The clean rebuilds before it, r28e and r29, and their causes are
-in `runs/r28_release.rst` and `runs/r29_routed_tree.rst`. Releases 1.1
-(tag `v1.1`, r27) and 1.0 (tag `v1.0`, r26) stand as they were tagged.
+What r31 changed against r30, the clean rebuild before it, is the
+reprocessor's lane box (`runs/r31_lane_box.rst`): in the second
+cluster's street alone the lane's cells filled 70% of the box at the
+floorplan and 83% after the clock tree, legalization pushed them up to
+144 um along their rows, and the loop's stage 4 fell from 2.082 to
+0.909 ns in the tree stage; r30 passed sign-off but missed the loop
+balance (spread 1.841 ns). The box now reaches east past the cluster to
+a density of 0.61 (`LANE_DENSITY`), and r31's loop stages read 2.319 /
+2.795 / 2.623 / 2.330 ns at slow on sign-off's extraction (spread
+0.477 ns). r31 repeats r31a, which ran the same flow from r30's
+synthesis, byte for byte from the placement to `final.odb`. The
+thinnest margin is hold at fast: +0.003 ns at the top, a removal check
+of the core reset synchronizer's output into a cloned register of the
+configuration sequencer (`u_control/u_cfg_seq/active_enable[10]`), which
+the ECO stage's hold repair, aimed at 0.03 ns, left at +0.007 ns on its
+own extraction.
+
+Earlier releases stand as they were tagged: 1.2 (tag `v1.2`, r28d), 1.1
+(`v1.1`, r27) and 1.0 (`v1.0`, r26); their records are in `runs/`.
 
 The RTL is frozen and unchanged since commit `cc7adfd`; the outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
@@ -58,48 +56,48 @@ freeze).
 ## Targets and results
 
 Each figure names the run that made it; the runs, with their commits, are in
-`runs/index.rst`. The function figures come from commit `cc7adfd`. "sign-off"
-is the recorded run of the `signoff` command; both levels' are r28d's. The
-tile's sign-off in r28d wrote the same figures as r09's, so rows that name
-r09 hold for r28d's tile. r28d's top is r27's up to the route stage, whose
-placement and tree repeated r22's figures.
+`runs/index.rst`. The function figures come from commit `cc7adfd`, the RTL
+freeze. "sign-off" is the recorded run of the `signoff` command, r31's at
+both levels. r31's tile is r30's byte for byte (`final.odb` `9b5bb643`),
+and its sign-off wrote the same figures as r09's, so rows that name r09
+hold for r31's tile.
 
 | target | required | measured | run |
 |---|---|---|---|
-| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.080 ns after the placement stage's repair | r02, r22, r27 |
-| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r09, r28d |
-| tile, sign-off, `shift` | setup and hold met | setup +18.50 ns, hold +0.095 ns (worst corner each); TNS 0 | r09, r28d |
-| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.083 / +1.876 / +2.546 ns; hold +0.174 / +0.118 / +0.042 ns; `main`'s clean rebuild: setup +0.058 / +1.997 / +2.606 ns, hold +0.102 / +0.067 / +0.034 ns | r28d, r30 |
-| top, sign-off, `shift` | setup and hold met | setup +18.25 / +18.99 / +19.40 ns; hold +0.174 / +0.118 / +0.042 ns at slow / typical / fast; r30: setup +18.31 / +19.02 / +19.42 ns, hold +0.102 / +0.067 / +0.034 ns | r28d, r30 |
-| flat timing over both levels (own script) | no negative slack | tile alone: equal to its sign-off figures; top with six tiles: setup 0.083 ns at slow in `func`, the reset's recovery into the tiles 0.128 ns (r27a, before the tiles' sign-off views took an input slew: -0.147 ns); hold 0.042 ns at fast; `shift` met; r30: pass | r09 data, r28d data, r30 data |
-| top after the tree, placement parasitics | setup and hold met | setup +0.288 ns, hold +0.085 ns after the root stage's repair | r22, r27 |
-| top route stage, global-route estimates by corner | setup and hold met | setup -0.317 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold -0.102 ns, after repair (miss, left to the ECO stage); from an empty build folder at the same commit -0.589 and -0.771 ns (r28e) | r27, r28e |
-| top routed, the flow's own extraction | setup and hold met at slow and fast | before the ECO stage setup -0.606 ns against the loop stages' targets, hold +0.016 ns, 153 electrical misses (tile inputs over 0.5 ns); after its three rounds and the final sizing setup +0.083 ns with those targets lifted, hold +0.042 ns, no electrical miss | r28d |
-| top at global route | no overflow | 0 at the placement's and at the route stage's first global route; the route stage stops on overflow | r22, r27 |
-| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.855 to 4.515 ns at slow, skew 0.660 ns; the top's registers 4.040 to 4.515 ns, the tiles' 3.990 to 4.341 ns, the SRAMs 3.855 to 4.010 ns (early within the skew limit); fast 1.700 to 1.976 ns; tile alone 0.956 to 1.165 ns; from an empty build folder the top's registers reach 4.730 ns (miss, r28e); `main`'s clean rebuild r29: 3.879 to 4.517 ns, skew 0.638 ns, registers from 3.916 ns (pass); r30: 3.873 to 4.517 ns, skew 0.644 ns, the top's registers 3.925 to 4.517 ns, the tiles' 3.974 to 4.303 ns, the SRAMs 3.873 to 4.071 ns, fast 1.656 to 1.931 ns (pass) | r28d data, r09, r28e, r29, r30 data |
-| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 138.6 ps, mean `core_clk` arrival 4.292 ns at slow, port skew 0.252 ns (limit 0.5 ns); r30: pass, clock slew at most 107.9 ps at typical (r29: 162.3 ps, miss), port skew 0.201 ns | r09, r28d, r30 |
+| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.061 ns after the placement stage's repair | r31 |
+| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r31 |
+| tile, sign-off, `shift` | setup and hold met | setup +18.50 / +18.98 / +19.25 ns; hold +0.291 / +0.165 / +0.095 ns | r31 |
+| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.142 / +1.730 / +2.387 ns; hold +0.046 / +0.040 / +0.003 ns; TNS 0 | r31 |
+| top, sign-off, `shift` | setup and hold met | setup +19.11 / +19.46 / +19.65 ns; hold +0.046 / +0.040 / +0.003 ns | r31 |
+| flat timing over both levels (own script) | no negative slack | `func`: setup +0.142 ns at slow, hold +0.004 ns at fast; `shift`: setup +19.108 ns, hold +0.003 ns; worst paths across the tiles' edges: hold 0.183 ns out of and 0.406 ns into a tile at fast | r31 data |
+| top after the tree, placement parasitics | setup and hold met | setup +0.173 ns, hold +0.094 ns after the root stage's repair | r31 |
+| top route stage, global-route estimates by corner | setup and hold met | setup -0.657 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold +0.037 ns, after repair (the setup miss is left to the ECO stage) | r31 |
+| top routed, the flow's own extraction | setup and hold met at slow and fast | at the ECO stage's first round setup -0.906 ns against the loop stages' targets, hold -0.157 ns, 168 electrical misses; after its three rounds and the final sizing setup +0.142 ns, hold +0.007 ns, no electrical miss | r31 |
+| top at global route | no overflow | 0 at the route stage's first global route; the route stage stops on overflow (r31b did, at 423 gcells) | r31, r31b |
+| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.928 to 4.523 ns at slow, skew 0.595 ns; the top's registers 4.064 to 4.523 ns, the tiles' 3.940 to 4.381 ns, the SRAMs 3.928 to 4.201 ns; tile alone 0.956 to 1.165 ns | r31 data, r09 |
+| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 130.9 ps, mean `core_clk` arrival 4.270 ns at slow, port skew 0.206 ns (limit 0.5 ns) | r31 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
-| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r09, r28d |
-| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r09 |
-| top routed size | reported | 40,793 cells, 812,256 um2 without fill; wire 3,338,500 um; r30: 815,145 um2, wire 3,342,910 um, 207.38 mW | r28d, r30 |
-| top's own size | about 14,000 cells | 26,653 cells at synthesis | r22, r28d |
+| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r31 |
+| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r31 |
+| top routed size | reported | 41,619 cells, 832,398 um2 without fill; wire 3,482,922 um | r31 |
+| top's own size | about 14,000 cells | 26,653 cells at synthesis | r31 |
 | tile utilization at start | 58% | 58.10% | r02 |
-| top utilization at start (placeable area) | 52% | 51.84% | r22 |
-| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r22 |
+| top utilization at start (placeable area) | 52% | 51.84% | r31 |
+| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r31 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.739 ns (1.738 / 1.593 / 2.332 / 1.684 ns); `main`'s clean rebuilds: reprocessor 1.630 ns (r29, miss) and 1.841 ns (r30, 1.960 / 1.162 / 2.300 / 0.458 ns, miss) | r28d data, r29, r30 data |
-| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r28d data |
-| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r09, r28d |
-| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r09, r28d |
-| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r28d data |
-| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | own script |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.186% (2.24 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r09 layout at `25a0ea7`, r28d |
-| power of the workload | reported | tile 28.18 mW; top 206.87 mW in all, the tiles each at their own run's 28.18 mW | r28d |
-| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r28d |
-| antennas, sign-off | ratio limits | tile and top pass (the tile's inputs are not checked for want of gate areas in its LEF) | r28d |
-| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: pass, 0 items; r30: pass, 8 items, none over | r28d data, r30 data |
-| electrical limits | Liberty and SDC limits, and 0.5 ns at the tiles' inputs | tile pass; top pass (19 of 19 items) | r28d |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed); `main`'s clean rebuilds: r29 tile SIGNOFF PASS, top SIGNOFF FAIL (`slack` -0.084 ns, `clocks` slew 162.34 ps); r30 tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed) with the stale pending rows taken out | r28d, r29, r30 |
+| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.477 ns (2.319 / 2.795 / 2.623 / 2.330 ns) | r31 data |
+| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r31 data |
+| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r31 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r31 |
+| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r31 data |
+| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | r31 data |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.198% (2.38 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r31 |
+| power of the workload | reported | tile 28.18 mW; top 208.48 mW in all, the tiles each at their own run's 28.18 mW | r31 |
+| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r31 |
+| antennas, sign-off | ratio limits | tile and top pass (the tile's inputs are not checked for want of gate areas in its LEF) | r31 |
+| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: pass, 8 items, none over | r31 data |
+| electrical limits | Liberty and SDC limits, and 0.5 ns at the tiles' inputs | tile pass; top pass (19 of 19 items) | r31 |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed); release bars (`signoff run --release`): tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed) | r31 |
 
 Rows marked "data" were made by the project's own scripts on the databases of
 that run (`scripts/check_loop_balance.py`, `scripts/check_cloned_loads.py`,
@@ -170,14 +168,14 @@ saw three strap offsets. A check listed in
 `signoff run signoff/NAME.toml --release` applies the release bars, which
 compare the figures with `runs/signoff.csv`.
 
-On this machine (r30, from an empty build folder) the tile's stages took
-about 12 minutes, the top's placement, tree and root stages about six, its
-route stage 19 minutes (1,116 s) and its ECO stage 34 minutes (2,011 s);
-the whole `make signoff`, which stopped at the top's sign-off on the
-stale pending rows, took 107 minutes. The top's sign-off run again at
-eight jobs took about 26 minutes, and `make own-checks` about 15 (the
-strict antenna deck 9). `runs/signoff.csv` keeps r28d's figures, the
-release's; r30's `--record` figures are in `runs/r30_eco_estimates.rst`.
+On this machine (r31, from an empty build folder, beside other runs of
+the same flow) the stages up to both levels' views took 76 minutes: the
+tile's about 12 (its route stage 626 s), the top's placement, tree, root
+and diode stages about five, its route stage 22 minutes (1,335 s), its ECO
+stage 32 minutes (1,919 s) and its finish and abstract stages three. The
+tile's sign-off then took 9 minutes, the top's 34 and `make own-checks`
+13 (the strict antenna deck 12), 133 minutes in all. `runs/signoff.csv`
+holds r31's figures, which its `--record` wrote.
 The insertion delay check holds
 the registers of both levels to 3.9 to 4.6 ns and every sink, SRAMs
 included, to 4.6 ns and 0.7 ns of skew.
