@@ -874,8 +874,12 @@ FIFO's count, both at the east edge, while ``go`` itself has a whole cycle to
 reach the middle. With the middle they sat 2.3 mm from the ``fec_ready`` pin
 and missed setup by 1.4 ns (r17).
 
-Antennas. The tile's abstract carries no gate areas, so every tile input and
-every top gate that a tile drives has a diode beside it. Every SRAM input that
+Antennas. Each level's abstract gives every signal pin the gate area and
+the diffusion area behind it, as the kit's cells give theirs, so the top's
+router, its antenna check and sign-off judge the nets into the tiles. The
+abstract leaves out the tile's own wires on those nets, which the GDS's
+antenna deck adds to the top's, so every tile input and every top gate that
+a tile drives still has a diode beside it. Every SRAM input that
 the top's logic drives has one beside its pin as well. The SRAM's LEF gives
 such an input about 9 of antenna ratio in the macro's own Metal2, while on
 r10 the kit's deck counted 60.5 up to Metal2 on one input net of SRAM 7. With

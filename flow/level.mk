@@ -86,7 +86,7 @@ cts: dpl
 $(eval $(call openroad_stage,cts,cts,3_place.odb,4_cts.odb,$(BACKEND_SETTINGS),$(BACKEND_INPUTS)))
 
 # The top delays its tree at the root into the chip's insertion window, and
-# puts antenna diodes at the tiles' edges, which its router cannot judge.
+# puts antenna diodes at the tiles' edges and the SRAMs' inputs.
 ifeq ($(LEVEL),top)
 .PHONY: root diodes
 root: cts

@@ -133,6 +133,96 @@ if {$widened == 0} {
   error "the abstract's obstruction section has no rectangles"
 }
 set abstract [string replace $abstract $obstruction_start $obstruction_end $obstructions]
+
+# ANTENNA AREAS OF THE PINS
+# write_abstract_lef gives the pins no antenna values, so neither the level
+# above (its router, its antenna check and sign-off) nor the chip could
+# judge a net that crosses the edge. Each pin gets the gate area of the
+# inputs on its net inside the level (oxide model 1) and the diffusion area
+# of the outputs and diodes on it, summed from the cells' and blocks' LEFs
+# and written on the pin's layer as the kit's cells write theirs. The metal
+# inside the level is left out, since the level's own antenna check covers
+# it up to the pin.
+proc lef_antenna_areas {path} {
+  set areas {}
+  set handle [open $path]
+  set macro ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+      # A value for each layer names the same device: the largest stands.
+      set key [list $macro $pin [string tolower $kind]]
+      if {![dict exists $areas $key] || [dict get $areas $key] < $value} {
+        dict set areas $key $value
+      }
+    }
+  }
+  close $handle
+  return $areas
+}
+set cell_areas [lef_antenna_areas $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
+if {[dict size $cell_areas] == 0} {
+  error "the standard cells' LEF gives no antenna areas"
+}
+# The blocks inside this level (the top's SRAMs and tiles) count by their
+# own LEFs' values.
+foreach lef [setting ADDITIONAL_LEFS] {
+  set cell_areas [dict merge $cell_areas [lef_antenna_areas $lef]]
+}
+set written 0
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set totals {gate 0.0 diff 0.0}
+  foreach iterm [$net getITerms] {
+    set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    foreach kind {gate diff} {
+      if {[dict exists $cell_areas [list {*}$key $kind]]} {
+        dict set totals $kind [expr {[dict get $totals $kind] + [dict get $cell_areas [list {*}$key $kind]]}]
+      }
+    }
+  }
+  set name [$bterm getName]
+  set layer ""
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+    }
+  }
+  if {$layer eq ""} {
+    error "the pin $name has no shape"
+  }
+  set lines {}
+  if {[dict get $totals diff] > 0} {
+    lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $totals diff] $layer]
+  }
+  if {[dict get $totals gate] > 0} {
+    lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f LAYER %s ;" [dict get $totals gate] $layer]
+  }
+  if {![llength $lines]} {
+    lappend bare $name
+    continue
+  }
+  set start [string first "\n  PIN $name\n" $abstract]
+  set use [string first "\n    USE " $abstract $start]
+  set end [string first "\n  END $name\n" $abstract $start]
+  if {$start < 0 || $use < 0 || $end < 0 || $use > $end} {
+    error "the abstract has no pin $name with a USE statement"
+  }
+  set at [string first "\n" $abstract [expr {$use + 1}]]
+  set abstract [string replace $abstract $at $at "\n[join $lines \n]\n"]
+  incr written
+}
+puts "antenna areas written on $written pins; pins that reach no gate or diffusion: [expr {[llength $bare] ? [join $bare {, }] : {none}}]"
+if {$written == 0} {
+  error "no pin of the abstract got antenna areas"
+}
 set handle [open $::env(STAGE_OUTPUT) w]
 puts -nonewline $handle $abstract
 close $handle

@@ -2,10 +2,10 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 read_database $::env(STAGE_INPUT)
 
 # DIODES AT THE TILES' EDGES
-# The tile's abstract carries no gate or diffusion areas, so the router's
-# antenna check cannot see the gates behind a tile's inputs, nor tell how a
-# gate that a tile drives is protected. Every tile input therefore gets a
-# diode beside its pin, and every gate that a tile drives a diode beside it.
+# The tile's abstract gives the gate and diffusion areas behind each pin,
+# but not the tile's own wires on the net, which the GDS's antenna deck
+# adds to the top's. Every tile input therefore gets a diode beside its
+# pin, and every gate that a tile drives a diode beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
