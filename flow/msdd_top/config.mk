@@ -62,6 +62,12 @@ export PIN_LAYERS = Metal2 Metal4
 export WEST_MODULES = u_fill
 export MIDDLE_MODULES = u_fill/g_record
 export SELECTOR_MODULES = u_selector
+# u_reproc/u_lane_gate clocks the lane's input registers (lane_i, lane_q
+# and lane_freq), which placement puts in the middle. It stands at the
+# decoder end until the tree builder moves it to the centre of its
+# registers. Placed with them from the start (r32b), it gave a tree of
+# 0.13 ns less skew, but the route stage's global route overflowed at
+# the mouth of the channel between the western southern tiles.
 export EAST_MODULES = u_reproc/u_lane_gate u_reproc/u_fifo
 # The reprocessor's lane fills the second cluster's street with that
 # cluster's bank registers, between the read data and the output FIFO at
