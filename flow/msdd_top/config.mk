@@ -206,6 +206,13 @@ export ECO_BUFFER_ROUNDS = 1
 # its own after the last round (split_clock_sinks in eco.tcl): 10 ps under
 # sign-off's 150 ps, for the new wires.
 export ECO_CLOCK_SINK_SLEW = 0.14
+# The hold slack at fast alone on the last extraction, in each mode of
+# sign-off, under which an endpoint gets a delay cell (hold_patches in eco.tcl), and the setup slack
+# that it needs for one. 0.04 ns leaves 0.01 ns over the release's 0.03 ns
+# for the routing of the delay cells' nets.
+export ECO_HOLD_TARGET = 0.04
+export ECO_HOLD_SETUP_ROOM = 1.0
+export ECO_HOLD_SDC = $(PROJECT_ROOT)/constraints/msdd_top.func.sdc $(PROJECT_ROOT)/constraints/msdd_top.shift.sdc
 # The reprocessor's loop stages, and the spread of their worst setup slacks
 # that each round's setup repair aims at: 0.8 ns leaves 0.2 ns of the loop
 # balance's 1.0 ns to the new wires.

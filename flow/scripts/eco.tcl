@@ -189,6 +189,103 @@ proc split_clock_sinks {misses} {
 }
 set clock_sink_buffers 0
 
+# HOLD ON THE EXTRACTION
+# repair_timing estimates the wires again before it repairs, so its hold
+# repair reads placement estimates where the extraction lies. Their
+# capacitance, raised for setup (ECO_WIRE_CAP_SCALE), delays the data more
+# than the routed wires do: on r32a's last round an SRAM address input read
+# 0.003 ns of hold on the extraction, the repair timed it at 0.037 ns
+# before inserting anything, left it, and reported the round repaired to
+# 0.030 ns. After the last round, each endpoint under the target at fast
+# alone on the extraction, in any of sign-off's modes (ECO_HOLD_SDC,
+# hold_check.tcl), gets a delay cell in front of its pin, a size larger
+# while the delay that it adds stays under the miss. An endpoint with less
+# than ECO_HOLD_SETUP_ROOM of setup slack, or a port, is left and listed.
+proc fast_hold_misses {name target} {
+  write_db $name.odb
+  set ::env(HOLD_INPUT) $name.odb
+  set ::env(HOLD_SPEF) ${name}_fast.spef
+  set ::env(HOLD_TARGET) $target
+  set ::env(HOLD_OUTPUT) $name.hold
+  set worst [dict create]
+  foreach sdc [setting ECO_HOLD_SDC] {
+    set ::env(HOLD_SDC) $sdc
+    exec openroad -no_init -no_splash -threads 4 -exit $::env(FLOW_DIR)/scripts/hold_check.tcl >@ stdout 2>@ stderr
+    set handle [open $name.hold]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {$line eq ""} continue
+      lassign $line cell_name pin_name slack
+      set key [list $cell_name $pin_name]
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+      }
+    }
+    close $handle
+  }
+  file delete $name.odb
+  set rows {}
+  dict for {key slack} $worst {
+    lappend rows [list {*}$key $slack]
+  }
+  return [lsort -real -index 2 $rows]
+}
+
+proc hold_patches {misses target spef} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set patched {}
+  foreach row $misses {
+    lassign $row cell_name pin_name slack
+    if {$cell_name eq "port"} {
+      puts [format "hold: port %s at %.3f ns left" $pin_name $slack]
+      continue
+    }
+    set inst [$::block findInst $cell_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    set pin [sta::find_pin $cell_name/$pin_name]
+    if {$iterm eq "NULL" || $pin eq "NULL" || $pin eq ""} {
+      error "hold: no pin $cell_name/$pin_name"
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < [setting ECO_HOLD_SETUP_ROOM]} {
+      puts [format "hold: %s/%s at %.3f ns left, with %.3f ns of setup slack" $cell_name $pin_name $slack $setup]
+      continue
+    }
+    # The pin's antenna diodes go with it.
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set loads [list $iterm]
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+      lassign [[$other getInst] getLocation] diode_x diode_y
+      if {abs($diode_x - $x) + abs($diode_y - $y) < 30 * $dbu} {
+        lappend loads $other
+      }
+    }
+    set before [get_property $pin slack_min]
+    set delay_name eco_hold_[incr ::hold_delays]
+    set delay [insert_clock_cell $net [lindex $delays 0] $delay_name [expr {$x / $dbu}] [expr {$y / $dbu}] $loads]
+    lappend patched [list $pin "$cell_name/$pin_name" $slack $before $delay]
+  }
+  if {[llength $patched]} {
+    estimate_parasitics -placement
+    read_corner_parasitics $spef
+  }
+  foreach row $patched {
+    lassign $row pin name slack before delay
+    foreach master [lrange $delays 1 end] {
+      if {$slack + [get_property $pin slack_min] - $before >= $target} break
+      replace_cell [get_cells [$delay getName]] $master
+    }
+    puts [format "hold: %s at %.3f ns gets %s (%s), which adds %.3f ns on estimates" $name $slack [$delay getName] \
+      [[$delay getMaster] getName] [expr {[get_property $pin slack_min] - $before}]]
+  }
+  return [lmap row $patched {lindex $row 4}]
+}
+set hold_delays 0
+
 # Slew, capacitance and fanout misses at either corner
 proc electrical_misses {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
@@ -532,11 +629,26 @@ if {$round > [setting ECO_ROUNDS]} {
     }
     lappend history "clock slew: [llength $split] leaf nets split"
   }
-  if {$resized > 0 || [llength $split]} {
+  set patches {}
+  if {"hold" in [setting ECO_REPAIRS] && [llength [setting ECO_HOLD_TARGET]]} {
+    set hold_misses [fast_hold_misses ${base}_final [setting ECO_HOLD_TARGET]]
+    set patches [hold_patches $hold_misses [setting ECO_HOLD_TARGET] ${base}_final.spef]
+    lappend history [format "after the last round: %d endpoints under %s ns of hold at fast alone%s, %d got a delay cell" \
+      [llength $hold_misses] [setting ECO_HOLD_TARGET] \
+      [expr {[llength $hold_misses] ? ", worst [lindex $hold_misses 0 2] ns at [join [lrange [lindex $hold_misses 0] 0 1] /]" : ""}] \
+      [llength $patches]]
+  }
+  if {$resized > 0 || [llength $split] || [llength $patches]} {
     foreach line [reroute_changes $before {} "final sizing" final] {
       lappend history $line
     }
     extract_corners ${base}_sized
+    if {[llength $patches]} {
+      set hold_misses [fast_hold_misses ${base}_sized [setting ECO_HOLD_TARGET]]
+      lappend history [format "after the final sizing: %d endpoints under %s ns of hold at fast alone%s" \
+        [llength $hold_misses] [setting ECO_HOLD_TARGET] \
+        [expr {[llength $hold_misses] ? ", worst [lindex $hold_misses 0 2] ns at [join [lrange [lindex $hold_misses 0] 0 1] /]" : ""}]]
+    }
     set figures [slack_figures]
     set misses [electrical_misses [report_file eco_electrical_sized.rpt]]
     lappend history [format "after the final sizing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
