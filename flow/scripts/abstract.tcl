@@ -79,6 +79,72 @@ if {$extraction eq "signoff" && $corner eq "slow"} {
   set_input_transition [setting VIEW_INPUT_SLEW] $inputs
 }
 
+# Worst setup and hold slack of the paths from each port, with the
+# arrival of the launch clock at the register that the port's delay counts
+# from (at_mean_arrival), {} where none
+proc port_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    foreach {side check} {max setup min hold} {
+      set path_ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      set found {}
+      if {[llength $path_ends]} {
+        set path_end [lindex $path_ends 0]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {![regexp {^\S+ \S+ \S+ (\S+) } [[$path_end path] tag] -> clock]} {
+          error "no launch clock in the path from [get_full_name $port]"
+        }
+        set found [list $slack [reference_arrival $clock $side]]
+      }
+      dict set slacks [get_full_name $port] $check $found
+    }
+  }
+  return $slacks
+}
+
+proc reference_arrival {clock side} {
+  set names [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $names] != 1} {
+    error "no single reference register for $clock"
+  }
+  return [get_property $::clock_arrival::chosen([lindex $names 0]) arrival_${side}_rise]
+}
+
+# A pin group's constraint tables with delta added to each value, by the
+# check of each timing group: setup and recovery, or hold and removal
+proc shift_constraints {text deltas} {
+  set groups [split [string map [list "timing() \{" \x01] $text] \x01]
+  set result [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    if {![regexp {timing_type : (setup|recovery|hold|removal)_} $group -> kind]} {
+      append result "timing() \{" $group
+      continue
+    }
+    set delta [dict get $deltas [expr {$kind in {setup recovery} ? "setup" : "hold"}]]
+    set shifted ""
+    set at 0
+    while {[regexp -indices -start $at {values\(([^)]*)\)} $group whole inner]} {
+      lassign $inner first last
+      append shifted [string range $group $at [expr {$first - 1}]]
+      set numbers [string range $group $first $last]
+      set out ""
+      set from 0
+      while {[regexp -indices -start $from -- {-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?} $numbers number]} {
+        lassign $number number_first number_last
+        append out [string range $numbers $from [expr {$number_first - 1}]]
+        append out [format %.5g [expr {[string range $numbers $number_first $number_last] + $delta}]]
+        set from [expr {$number_last + 1}]
+      }
+      append out [string range $numbers $from end]
+      append shifted $out
+      set at [expr {$last + 1}]
+    }
+    append shifted [string range $group $at end]
+    append result "timing() \{" $shifted
+  }
+  return $result
+}
+
 # VIEWS FOR THE TOP
 # Each corner's timing model is written in a session of its own, since with
 # several corners loaded every model takes the slow clock-to-output. The
@@ -104,6 +170,56 @@ if {$extraction eq "signoff"} {
     set at [expr {$at + [string length $direction]}]
     set view [string replace $view $at $at "\n      max_transition : [setting VIEW_INPUT_SLEW];[string index $view $at]"]
   }
+
+  # DERATES IN THE INPUTS' CONSTRAINTS
+  # write_timing_model leaves the constraints' 5% derates out. A delay arc
+  # takes the derates of the level above, which derates the model's arcs as
+  # its own cells', but a constraint arc takes none: on r32a's top the slow
+  # view read the channelizer inputs' setup 0.322 ns better than the routed
+  # top (scripts/view_check.py). Each input's setup and recovery
+  # constraints therefore rise by what the derates take from the slack of
+  # its worst path here, and its hold and removal constraints likewise. The
+  # input delays count from a register's clock pin inside the level, whose
+  # arrival the derates move too; that part belongs to the level above and
+  # is left out.
+  set derated [port_slacks $inputs]
+  unset_timing_derate
+  set nominal [port_slacks $inputs]
+  set raised {setup 0.0 hold 0.0}
+  foreach port $inputs {
+    set pin_name [get_full_name $port]
+    set deltas {}
+    foreach check {setup hold} {
+      set with [dict get $derated $pin_name $check]
+      set without [dict get $nominal $pin_name $check]
+      if {[llength $with] != [llength $without]} {
+        error "the input $pin_name is timed for $check with or without the derates alone"
+      }
+      if {![llength $with]} {
+        dict set deltas $check 0.0
+        continue
+      }
+      lassign $with slack latency
+      lassign $without nominal_slack nominal_latency
+      set delta [expr {$nominal_slack - $slack}]
+      if {$check eq "setup"} {
+        set delta [expr {$delta + $nominal_latency - $latency}]
+      } else {
+        set delta [expr {$delta - ($nominal_latency - $latency)}]
+      }
+      dict set deltas $check $delta
+      dict set raised $check [expr {max([dict get $raised $check], [dict get $deltas $check])}]
+    }
+    set start [string first "pin(\"$pin_name\")" $view]
+    set end [string first "\n    pin(" $view [expr {$start + 1}]]
+    if {$end < 0} {
+      set end [string length $view]
+    }
+    set pin_text [string range $view $start [expr {$end - 1}]]
+    set view [string replace $view $start [expr {$end - 1}] [shift_constraints $pin_text $deltas]]
+  }
+  puts [format "derates: the inputs' setup constraints raised by up to %.3f ns, hold constraints by up to %.3f ns" \
+    [dict get $raised setup] [dict get $raised hold]]
   set handle [open $lib w]
   puts -nonewline $handle $view
   close $handle
