@@ -48,10 +48,10 @@ proc centre {inst} {
 }
 
 proc slack_text {value} {
-  if {$value eq "" || abs($value) > 1e10} {
+  if {$value eq "" || abs($value) > 1e6} {
     return "-"
   }
-  return [format "%.3f" [sta::time_sta_ui $value]]
+  return [format "%.3f" $value]
 }
 
 # GATES
