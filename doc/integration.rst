@@ -9,17 +9,21 @@ detector: one hard block of 2,824.32 x 1,871.10 um on IHP SG13G2, with six
 interface notes (Gonbad-MSDD interface), and the behaviour in the
 specification (Gonbad-MSDD detector specification).
 
-This is release 1.3 (tag ``v1.3``), from the release run r31: ``make
-signoff`` at commit ``295b228`` from an empty build folder. Both levels
-pass the sign-off command, every one of the project's own checks passes,
-and the release bars pass at both levels. The views to integrate are
-r31's.
+These notes describe r33: ``make signoff`` at commit ``b521285`` from an
+empty build folder, the candidate for release 1.4. Both levels pass the
+sign-off command, and every one of the project's own checks passes but
+the strict antenna deck, which reads one SRAM input of the top at 221.0
+against 220 (see `Open and not checked`_). Release 1.4 is therefore not
+released; release 1.3 (tag ``v1.3``, r31) is the latest signed-off
+release, and its notes are those of that tag. r33's views differ from
+r31's in the antenna areas on the LEFs' pins and in the Liberty models'
+input constraints, which now carry the derates.
 
-Every figure names the run it comes from. r31's tile is r30's byte for
-byte, and its sign-off wrote r09's figures, so rows that name r09 hold for
-r31's tile. Rows that still name r19 for the top give figures of r19's
-layout, which r31 did not measure again: the port budgets below, which the
-constraints find on each built tree.
+Every figure names the run it comes from. r33's tile is r30's and r31's
+byte for byte, and its sign-off wrote r09's figures, so rows that name
+r09 hold for r33's tile. Rows that still name r19 give figures of
+that layout, which r33 did not measure again: the port budgets below,
+which the constraints find on each built tree.
 
 Views
 =====
@@ -45,9 +49,10 @@ cells, with the SRAM's views of the same names (its fast view is at -55 C).
    * - abstract
      - ``LEVEL.lef``
      -
-     - the abstract stage writes ``write_abstract_lef -bloat_occupied_layers``
-       and widens every obstruction to the outline: Metal1 to Metal5 for the
-       tile, Metal1 to TopMetal1 for the top, pins included
+     - the abstract stage writes ``write_abstract_lef -bloat_occupied_layers``,
+       widens every obstruction to the outline (Metal1 to Metal5 for the
+       tile, Metal1 to TopMetal1 for the top, pins included) and gives each
+       signal pin its antenna gate and diffusion areas (see `Antennas`_)
    * - netlist
      - ``LEVEL.v``
      -
@@ -62,7 +67,9 @@ cells, with the SRAM's views of the same names (its fast view is at -55 C).
        typical view is timed on the nominal extraction, the slow and fast
        views on the extraction scaled as sign-off scales it (1.12 at slow,
        0.88 at fast), the slow one with its data inputs at 0.5 ns of slew,
-       and at the top on the tile's views of the same kind (see below)
+       and at the top on the tile's views of the same kind; the slow and
+       fast views' input constraints are then raised for the 5% derates
+       (see below)
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - slow, typical, fast
@@ -95,6 +102,24 @@ Points to note about these views:
   extraction with an ideal input gives 2.624 ns and one from the nominal
   extraction 2.491 ns (probes in r27). The slow model's hold constraints are
   those of a 0.5 ns input, optimistic for faster inputs; hold binds at fast.
+- ``write_timing_model`` leaves the constraints' 5% derates out of a model.
+  The chip's own derates apply to the model's delay arcs (clock to output,
+  clock tree) as to any cell's, but not to its setup and hold constraints,
+  so the abstract stage raises each input's setup and recovery constraints,
+  and its hold and removal constraints, by what the derates take from the
+  slack of its worst path inside the block. Without this the top's slow
+  model read the channelizer inputs' setup 0.322 ns better than the routed
+  top (r32). Apply the SDC's derates (``set_timing_derate -early 0.95
+  -late 1.05`` on cells and nets) to the block's model as to the chip's own
+  cells.
+- A model keeps one clock-to-output arc per output and edge, that of the
+  longest path, and uses it for hold too. Where an output has several paths
+  its hold is optimistic: ``ahb_hrdata[9]`` by 3.3 ns at slow (r32). A
+  flat analysis with ``LEVEL.v`` and the SPEF gives the real figure.
+- ``make own-checks`` compares ``msdd_top.lef`` with the final database
+  pin by pin, and times each sign-off model around one instance against
+  the routed top on its own extraction, port group by port group
+  (``scripts/view_check.py``, see `Open and not checked`_ for the result).
 - The abstract stage also writes views from the nominal extraction with
   ideal inputs at every corner (``LEVEL_slow.lib`` and so on in the build
   folder): the top's stages up to the route place and route with the
@@ -117,6 +142,33 @@ Placement and pins
   edge, all on Metal2 in r19.
 - The block routes signals on Metal1 to Metal5. Its grid is on Metal5 and
   TopMetal1, and its supply pins are TopMetal1 straps. TopMetal2 is the chip's.
+
+Antennas
+========
+
+Each signal pin of ``msdd_top.lef`` and ``msdd_tile.lef`` carries the
+antenna areas behind it, in the form of the kit's cell LEF, on the pin's
+layer: ``ANTENNAGATEAREA`` (oxide model ``OXIDE1``) is the gate area of the
+cell inputs on the pin's net inside the block, and ``ANTENNADIFFAREA`` the
+diffusion area of the cell outputs and antenna diodes on it, each summed
+over the net in um2. An output pin has the diffusion of its driver, and an
+input pin the gates it reaches and any diode beside them. The block's own
+wires up to the pin are left out (no ``ANTENNAPARTIALMETALAREA``); the
+block's antenna check covers them. The chip's router and antenna check
+should therefore judge a net into ``msdd_top`` by the chip's wires on it
+against these areas, with the kit's ratio rules, as for a standard cell.
+
+29 of the top's 222 pins carry none: AHB inputs that no logic reads
+(``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``), whose nets end at the pin.
+In the tile only ``test_mode`` carries none, for the same reason.
+
+Inside the top the router and sign-off read the tile's values, and every
+tile input and every top gate that a tile drives also has a diode beside
+it, because the top's wires and the tile's add up on those nets in the
+GDS. A stricter copy of the kit's antenna deck on the top's GDS
+(``scripts/strict_antenna.py``) judges the flat nets; its figure is in the
+README.
 
 Supply
 ======
@@ -185,15 +237,15 @@ differ from the database.
      - 192 ``VDD`` and 221 ``VSS`` crossings with the 72.96 um TopMetal1 straps
      - 0.110% (1.32 mV) / 0.088% (1.06 mV)
      - 0.108% / 0.086% (commit ``c00e8bc``, layout r09)
-     - r31
+     - r33
    * - top
      - the crossings of a chip TopMetal2 grid of 10 um straps at 150 um with
        the top's TopMetal1 straps (``signoff/msdd_top.sources.toml``)
      - 0.163% (1.96 mV) / 0.198% (2.38 mV)
      - r19: 0.175% / 0.164%
-     - r31
+     - r33
 
-Together the two levels take 0.31% of the 3% (r31). Most of the top's drop lies in
+Together the two levels take 0.31% of the 3% (r33). Most of the top's drop lies in
 Metal1 to Metal5 of the spine, so the chip's pitch matters little there: a trial
 with TopMetal2 straps 20 um wide at 300 um gave 0.187%.
 
@@ -216,10 +268,11 @@ Pins of ``msdd_top``
 
 .. pin table msdd_top begin
 
-Generated by ``scripts/lef_pins.py`` from ``build/views/msdd_top/msdd_top.lef``
-(r31). The outline is 2824.32 x 1871.10 um. Positions are pin centres in um from
-its lower left corner, x on the south and north edges and y on the west and east
-edges. Rerun the script on a new LEF rather than editing these tables.
+Generated by ``scripts/lef_pins.py`` from
+``/var/cache/gonbad-msdd/buildR/views/msdd_top/msdd_top.lef`` (r33). The outline
+is 2824.32 x 1871.10 um. Positions are pin centres in um from its lower left
+corner, x on the south and north edges and y on the west and east edges. Rerun
+the script on a new LEF rather than editing these tables.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +487,10 @@ flat analysis and for the tile's own views.
 .. pin table msdd_tile begin
 
 Generated by ``scripts/lef_pins.py`` from
-``build/views/msdd_tile/msdd_tile.lef`` (r31). The outline is 918.72 x 525.42
-um. Positions are pin centres in um from its lower left corner, x on the south
-and north edges and y on the west and east edges. Rerun the script on a new LEF
-rather than editing these tables.
+``/var/cache/gonbad-msdd/buildR/views/msdd_tile/msdd_tile.lef`` (r33). The
+outline is 918.72 x 525.42 um. Positions are pin centres in um from its lower
+left corner, x on the south and north edges and y on the west and east edges.
+Rerun the script on a new LEF rather than editing these tables.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +641,8 @@ never late. The block's own tree gives the arrival below from the ``core_clk``
 pin. The chip's tree should therefore take the ``core_clk`` pin as a sink
 with this insertion delay and feed it 0 to 0.077 ns after the chip root at
 slow, so that no sink of the block arrives later than 4.6 ns; the top's
-registers (4.064 to 4.523 ns, mean 4.269 ns, r31) and the tiles' (from
-3.940 ns) then land in that window.
+registers (4.055 to 4.523 ns, mean 4.261 ns, r33) and the tiles' (from
+3.930 ns) then land in that window.
 
 Arrival of the ``core_clk`` rise from the pin, midway between early and late
 (ns):
@@ -606,53 +659,53 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - run
    * - every flop and SRAM of both levels (16,868)
      - slow
-     - 3.928
-     - 4.206
+     - 3.930
+     - 4.194
      - 4.523
-     - 0.595
-     - r31
+     - 0.592
+     - r33
    * - every flop and SRAM of both levels (16,868)
      - fast
-     - 1.688
-     - 1.836
+     - 1.719
+     - 1.831
      - 1.946
-     - 0.258
-     - r31
+     - 0.227
+     - r33
    * - of these, the top's flops (5,994)
      - slow
-     - 4.064
-     - 4.269
+     - 4.055
+     - 4.261
      - 4.523
      -
-     - r31
+     - r33
    * - of these, the SRAMs (8)
      - slow
-     - 3.928
-     - 4.060
-     - 4.201
+     - 4.000
+     - 4.074
+     - 4.179
      -
-     - r31
+     - r33
    * - of these, the tiles' flops (10,866)
      - slow
-     - 3.940
-     - 4.171
-     - 4.381
+     - 3.930
+     - 4.158
+     - 4.371
      -
-     - r31
+     - r33
    * - the top's own registers, SRAMs and tiles left out
      - slow / typical / fast
      -
-     - 4.270 / 2.710 / 1.854
+     - 4.261 / 2.704 / 1.851
      -
      -
-     - r31
+     - r33
    * - the top's port registers, about their mean
      - worst corner
      -
      -
      -
      - 0.206
-     - r31
+     - r33
    * - the tile's flops, from the tile's pin (1,811)
      - slow
      - 0.956
@@ -669,18 +722,18 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - r09
 
 The rows over both levels are the output of the insertion delay check
-(``scripts/insertion_delay.py``) on r31's netlists and SPEFs of both levels.
-The rows of the top's own registers are the figures of r31's sign-off run
+(``scripts/insertion_delay.py``) on r33's netlists and SPEFs of both levels.
+The rows of the top's own registers are the figures of r33's sign-off run
 (``clock_arrival_core_clk`` and the port skew items). The limit is 4.6 ns
-with 0.7 ns of skew at slow, which r31 meets, and the registers of both
+with 0.7 ns of skew at slow, which r33 meets, and the registers of both
 levels lie in the window of 3.9 to 4.6 ns; the SRAMs are clocked early
 within the skew limit, as the architecture allows. The latest sinks are
-the reprocessor's ``lane_freq`` and ``lane_q`` registers (4.523 ns). The
-ECO stage set the last 0.158 ns of the root delay on the routed parasitics
+the reprocessor's ``lane_q`` and ``lane_freq`` registers (4.523 ns). The
+ECO stage set the last part of the root delay on the routed parasitics
 (two cells of the root chain lengthened).
 
-``fab_clk`` reaches the top's 446 registers at a mean of 1.223, 0.781 and
-0.530 ns at slow, typical and fast (r31). The AHB budgets count from that
+``fab_clk`` reaches the top's 446 registers at a mean of 1.227, 0.783 and
+0.531 ns at slow, typical and fast (r33). The AHB budgets count from that
 mean.
 
 Port budgets
@@ -864,27 +917,27 @@ straight from the top's ports to the tile's. From the flow's chain reports
      - ``u_tile0`` to ``u_tile5``, tile chain 0
      - ``core_clk``
      - 905
-     - r31
+     - r33
    * - 1, 3, 5, 7, 9, 11
      - ``u_tile0`` to ``u_tile5``, tile chain 1
      - ``core_clk``
      - 906
-     - r31
+     - r33
    * - 12
      - top
      - ``core_clk``
      - 1,998
-     - r31
+     - r33
    * - 13, 14
      - top
      - ``core_clk``
      - 1,998
-     - r31
+     - r33
    * - 15
      - top
      - ``fab_clk``
      - 446
-     - r31
+     - r33
 
 Shift:
 
@@ -898,7 +951,7 @@ Shift:
 
 The longest chain takes 1,998 shift cycles, about 80 us at 40 ns. The scan shift
 simulation (``scripts/scan_shift.py``) shifted a random pattern through all 16
-chains of r31's final netlists of both levels in this way and got it back unchanged
+chains of r33's final netlists of both levels in this way and got it back unchanged
 after each chain's length. That simulation has no cell delays. The shift
 timing is checked by sign-off's ``shift`` mode, whose hold misses are listed
 below. Clock gates are open while ``scan_en`` is 1. Capture was not
@@ -907,35 +960,45 @@ simulated, and no test patterns have been generated.
 Open and not checked
 ====================
 
-Nothing is open on r31's layout, which these notes describe. Beside it:
+On r33's layout:
 
-- Hold at fast is the thinnest margin: +0.003 ns at the top, a removal
-  check of the core reset synchronizer's output into a cloned register
-  of the configuration sequencer (``active_enable[10]``). The ECO stage's
-  hold repair, which aims at 0.03 ns, left it at +0.007 ns on the flow's
-  own extraction.
-- The clock tree builder moves the reprocessor lane's clock gate
-  (``u_reproc/u_lane_gate``) from the decoder end, where placement puts
-  it, to about x = 890 um, some 600 um west of the lane that it clocks;
-  sign-off's clock and timing checks pass with it there.
-- Earlier layouts (r28d, r30) are superseded; their views are not the ones
-  to integrate.
-- The tile's LEF carries no antenna areas on its pins (below). Written into
-  it in r28c, they gave the top another route, and were taken out again.
+- The strict copy of the kit's antenna deck (``scripts/strict_antenna.py``)
+  reads one net at 221.0 against 220, on Metal3 to TopMetal2, at two
+  gates inside SRAM 1 at x 706.6 um, behind its ``A_CLK`` or its
+  ``A_MEN`` pin (not told apart). The kit's own deck, as sign-off runs
+  it, passes. It is listed in ``signoff/pending``. r32a, the same layout
+  before the ECO stage's last changes, read 16 items with none over.
+- Hold is at least 0.037 ns at the top and 0.095 ns in the tile, at
+  every mode and corner on sign-off's extraction. The ECO stage times
+  hold at fast alone in both modes after its last round and puts a delay
+  cell in front of every endpoint under 0.04 ns (33 on r33).
+- The reprocessor lane's clock gate (``u_reproc/u_lane_gate``) clocks the
+  lane's 32 input registers (``lane_i``, ``lane_q``, ``lane_freq``), which
+  lie in the middle, not in the lane's box, and it lies 40 um from their
+  mean. Twelve of the top's 148 clock gates lie more than 100 um from
+  the mean of their registers, each at the centre of registers spread
+  over 200 to 700 um (``scripts/clock_gate_sites.tcl``, r32a; listed in
+  the run record r32).
+- Earlier layouts (r28d, r30, r31) are superseded; their views are not the
+  ones to integrate.
 
 What was not checked, and why:
 
-- The top's own views (``msdd_top.lef`` and its three Liberty models) are read
-  by no check, since nothing above the top uses them yet.
+- The view check compares each port group's worst slack, not every port:
+  ``core_rst_n``'s setup reads 0.145 ns more pessimistic in the slow model
+  than in the layout, because its bound counts from a reference register
+  of the block, and output hold is optimistic where an output has several
+  paths (see `Views`_). The typical model is not checked.
 - The tile's views are compared with the tile's layout in the top's run for
   their pins only. The top is timed by the tile's Liberty models, not flat,
   and sign-off does not judge those models against the tile's layout. Our flat
   timing script covers that, with both levels' netlists and SPEFs.
 - DRC did not check density at either level. At the top, DRC and LVS take the
-  tiles and the SRAMs as black boxes: the tile is checked in its own run (r31),
+  tiles and the SRAMs as black boxes: the tile is checked in its own run (r33),
   and the SRAM is the kit's.
-- Antennas at the tile's inputs are not judged by sign-off, because the tile's
-  LEF has no gate areas. The strict antenna deck on the top's GDS sees them.
+- The abstracts' antenna areas leave out the block's own wires on each
+  net; the level's own check covers them, and the strict deck judges the
+  flat nets of the top's GDS.
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0
   and do not compare ``scan_out``. The scan shift simulation covers the chains.
   At the top, 40 of 20,447 compare points of the RTL comparison rest on 20,000
@@ -947,10 +1010,10 @@ What was not checked, and why:
 - The corners' RC: the kit's extraction rules are nominal, so slow and fast
   are the nominal capacitance times 1.12 and 0.88, as noted above.
 - IR drop is static only, with ideal supplies at the supply pins.
-- The release bars (``signoff run --release``) were run on r31's layout,
-  where they passed at both levels (tile 29 passed, top 31 passed). The
-  top's release run leaves out the kit's extra DRC rules for a release of
-  over 10,000 cells; r31's recorded sign-off run ran them and passed.
+- The release bars (``signoff run --release``) were run on r33's layout:
+  tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed). The top's
+  release run leaves out the kit's extra DRC rules for a release of over
+  10,000 cells; r33's recorded sign-off run ran them and passed.
 - The sign-off views' slow hold constraints are those of an input driven
   at 0.5 ns, which is optimistic for inputs driven faster; the fast views,
   where hold binds, are written for an ideal input.

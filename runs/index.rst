@@ -522,3 +522,59 @@ reach.
      - 0
      - 832,398
      - `r31 <r31_lane_box.rst>`_
+   * - r32a
+     - ``e0f7b09`` (from r31's synthesis and tile layout)
+     - tile, top
+     - sign-off: antenna areas in both abstracts; the route's first
+       antenna repair judged one net into the tiles (``cfg_data[7]``, a
+       diode); SIGNOFF FAIL at the top, hold at fast -0.001 ns
+       (``loop_s4_term[10]/SCD``)
+     - +0.151
+     - 0
+     - -0.001 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 832,790
+     - `r32 <r32_antenna_views_hold.rst>`_
+   * - r32b
+     - ``e0f7b09`` without ``u_reproc/u_lane_gate`` in ``EAST_MODULES``
+     - top
+     - route stage, stopped at its first global route; the tree's skew
+       0.589 ns against r32a's 0.723 ns
+     - -0.307 (tree stage)
+     - -
+     - -
+     - 160 in 123 gcells (the mouth of the western channel between the
+       southern tiles, and between SRAMs 2 and 3)
+     - -
+     - -
+     - `r32 <r32_antenna_views_hold.rst>`_
+   * - r32c
+     - ``7285a23`` (from r32a's route)
+     - tile, top
+     - sign-off: the ECO's hold patches (33 delay cells) and derated view
+       constraints; both levels SIGNOFF PASS; own checks but the strict
+       antenna deck pass (one SRAM input at 221.0 against 220); view check
+       pass (run by hand at ``ac8dd22``)
+     - +0.140
+     - 0
+     - +0.037 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 833,332
+     - `r32 <r32_antenna_views_hold.rst>`_
+   * - r33
+     - ``b521285``
+     - tile, top
+     - ``make signoff RECORD=--record`` from an empty build folder (137
+       minutes): the databases of r32c byte for byte; both levels
+       SIGNOFF PASS; own checks pass but the strict antenna deck (one
+       SRAM input at 221.0 against 220, then listed in pending); view
+       check pass; loop spread 0.447 ns
+     - +0.140
+     - 0
+     - +0.037 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 833,332
+     - `r32 <r32_antenna_views_hold.rst>`_

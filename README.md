@@ -12,42 +12,54 @@ port.
 
 ![Top level, routed](doc/images/top_routed.png)
 
-The routed top of r31, the clean rebuild of commit `295b228` (drawn by
+The routed top of r33, the clean rebuild of commit `b521285` (drawn by
 `scripts/layout_picture.py` from `final.odb`): tiles in light grey, SRAMs
 in dark grey, and the top's cells coloured by unit (reprocessor red, with
 its lane in the second cluster's street and reaching east past the
 cluster, its output FIFO at the east end, bank registers olive).
 
-**Status: release 1.3 (tag `v1.3`) is signed off. r31, `make signoff
-RECORD=--record` at commit `295b228` from an empty build folder, gave
-SIGNOFF PASS for the tile (28 passed) and for the top (30 passed), every
-one of the project's own checks passed, and the release bars
-(`signoff run --release`) passed at both levels on its build; nothing is
-listed in `signoff/pending`. The figures in the table are r31's unless a
-row names another run, and `runs/signoff.csv` holds r31's recorded
-figures. The commits after `295b228` up to the tag change documents, run
-records and `runs/signoff.csv` only, no file that the flow or sign-off
-reads besides that record.**
+**Status: release 1.3 (r31) is the latest signed-off release. Release 1.4
+is not released: r33, `make signoff RECORD=--record` at commit `b521285`
+from an empty build folder, gave SIGNOFF PASS for the tile (28 passed) and
+for the top (30 passed), and every one of the project's own checks passed
+but the strict antenna deck, which reads one SRAM input of the top at
+221.0 against its limit of 220; that item is listed in `signoff/pending`
+with its cause as far as it is known. The release bars (`signoff run
+--release`) passed at both levels on r33's build. The figures in the table are
+r33's unless a row names another run, and `runs/signoff.csv` holds r33's
+recorded figures. The commits after `b521285` change documents, run
+records, `runs/signoff.csv`, `signoff/pending` and
+`scripts/clock_gate_sites.tcl` only; no file that the flow reads.**
 
-What r31 changed against r30, the clean rebuild before it, is the
-reprocessor's lane box (`runs/r31_lane_box.rst`): in the second
-cluster's street alone the lane's cells filled 70% of the box at the
-floorplan and 83% after the clock tree, legalization pushed them up to
-144 um along their rows, and the loop's stage 4 fell from 2.082 to
-0.909 ns in the tree stage; r30 passed sign-off but missed the loop
-balance (spread 1.841 ns). The box now reaches east past the cluster to
-a density of 0.61 (`LANE_DENSITY`), and r31's loop stages read 2.319 /
-2.795 / 2.623 / 2.330 ns at slow on sign-off's extraction (spread
-0.477 ns). r31 repeats r31a, which ran the same flow from r30's
-synthesis, byte for byte from the placement to `final.odb`. The
-thinnest margin is hold at fast: +0.003 ns at the top, a removal check
-of the core reset synchronizer's output into a cloned register of the
-configuration sequencer (`u_control/u_cfg_seq/active_enable[10]`), which
-the ECO stage's hold repair, aimed at 0.03 ns, left at +0.007 ns on its
-own extraction.
+| release | tag | run | commit of the run | verdict |
+|---|---|---|---|---|
+| 1.4 | none | r33 | `b521285` | both levels SIGNOFF PASS; own checks open (strict antenna deck, one SRAM input at 221.0 of 220) |
+| 1.3 | `v1.3` | r31 | `295b228` | both levels SIGNOFF PASS, own checks pass, release bars pass |
+| 1.2 | `v1.2` | r28d | see `runs/index.rst` | signed off |
+| 1.1 | `v1.1` | r27 | see `runs/index.rst` | signed off |
+| 1.0 | `v1.0` | r26 | see `runs/index.rst` | signed off |
 
-Earlier releases stand as they were tagged: 1.2 (tag `v1.2`, r28d), 1.1
-(`v1.1`, r27) and 1.0 (`v1.0`, r26); their records are in `runs/`.
+What r33 changed against r31 (`runs/r32_antenna_views_hold.rst`):
+
+- Both abstracts give each signal pin its antenna gate and diffusion
+  areas, so the top's router and sign-off judge the nets into the tiles
+  and the chip can judge the nets into the top.
+- The ECO stage's hold repair timed placement estimates, whose capacitance
+  is raised for setup, and stopped short on the extraction; with the
+  antenna change alone the top missed hold at fast by 1.4 ps (r32a). After
+  its last round the stage now times hold at fast alone in sign-off's two
+  modes on the extraction and puts a delay cell in front of each endpoint
+  under 0.04 ns; r33's worst hold is +0.037 ns.
+- `write_timing_model` left the 5% derates out of the Liberty models'
+  input constraints, up to 0.36 ns optimistic at slow; the sign-off views
+  now carry them, and a new own check holds the top's LEF and Liberty
+  models to its layout.
+- The reprocessor lane's clock gate lies 40 um from its own 32 registers,
+  the lane's input registers in the middle, which release 1.3's notes took
+  for the lane.
+
+r33 repeats r32c, which ran the same flow from r32a's route, byte for byte
+(`final.odb` of both levels).
 
 The RTL is frozen and unchanged since commit `cc7adfd`; the outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
@@ -57,51 +69,55 @@ freeze).
 
 Each figure names the run that made it; the runs, with their commits, are in
 `runs/index.rst`. The function figures come from commit `cc7adfd`, the RTL
-freeze. "sign-off" is the recorded run of the `signoff` command, r31's at
-both levels. r31's tile is r30's byte for byte (`final.odb` `9b5bb643`),
-and its sign-off wrote the same figures as r09's, so rows that name r09
-hold for r31's tile.
+freeze. "sign-off" is the recorded run of the `signoff` command, r33's at
+both levels. r33's tile is r30's and r31's byte for byte (`final.odb`
+`9b5bb643`), and its sign-off wrote the same figures as r09's, so rows
+that name r09 hold for r33's tile.
 
 | target | required | measured | run |
 |---|---|---|---|
-| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.061 ns after the placement stage's repair | r31 |
-| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r31 |
-| tile, sign-off, `shift` | setup and hold met | setup +18.50 / +18.98 / +19.25 ns; hold +0.291 / +0.165 / +0.095 ns | r31 |
-| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.142 / +1.730 / +2.387 ns; hold +0.046 / +0.040 / +0.003 ns; TNS 0 | r31 |
-| top, sign-off, `shift` | setup and hold met | setup +19.11 / +19.46 / +19.65 ns; hold +0.046 / +0.040 / +0.003 ns | r31 |
-| flat timing over both levels (own script) | no negative slack | `func`: setup +0.142 ns at slow, hold +0.004 ns at fast; `shift`: setup +19.108 ns, hold +0.003 ns; worst paths across the tiles' edges: hold 0.183 ns out of and 0.406 ns into a tile at fast | r31 data |
-| top after the tree, placement parasitics | setup and hold met | setup +0.173 ns, hold +0.094 ns after the root stage's repair | r31 |
-| top route stage, global-route estimates by corner | setup and hold met | setup -0.657 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold +0.037 ns, after repair (the setup miss is left to the ECO stage) | r31 |
-| top routed, the flow's own extraction | setup and hold met at slow and fast | at the ECO stage's first round setup -0.906 ns against the loop stages' targets, hold -0.157 ns, 168 electrical misses; after its three rounds and the final sizing setup +0.142 ns, hold +0.007 ns, no electrical miss | r31 |
-| top at global route | no overflow | 0 at the route stage's first global route; the route stage stops on overflow (r31b did, at 423 gcells) | r31, r31b |
-| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.928 to 4.523 ns at slow, skew 0.595 ns; the top's registers 4.064 to 4.523 ns, the tiles' 3.940 to 4.381 ns, the SRAMs 3.928 to 4.201 ns; tile alone 0.956 to 1.165 ns | r31 data, r09 |
-| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 130.9 ps, mean `core_clk` arrival 4.270 ns at slow, port skew 0.206 ns (limit 0.5 ns) | r31 |
+| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.061 ns after the placement stage's repair | r33 |
+| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r33 |
+| tile, sign-off, `shift` | setup and hold met | setup +18.50 / +18.98 / +19.25 ns; hold +0.291 / +0.165 / +0.095 ns | r33 |
+| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.140 / +1.591 / +2.306 ns; hold +0.052 / +0.043 / +0.037 ns; TNS 0 | r33 |
+| top, sign-off, `shift` | setup and hold met | setup +19.13 / +19.47 / +19.65 ns; hold +0.052 / +0.043 / +0.037 ns | r33 |
+| hold margin, every level, mode and corner | at least 0.03 ns on sign-off's extraction (release 1.4) | top +0.037 ns (fast), tile +0.095 ns (fast) | r33 |
+| flat timing over both levels (own script) | no negative slack | `func`: setup +0.140 ns at slow, hold +0.039 ns at fast; `shift`: setup +19.126 ns, hold +0.039 ns; worst paths across the tiles' edges: hold 0.179 ns out of and 0.419 ns into a tile at fast | r33 data |
+| top after the tree, placement parasitics | setup and hold met | setup +0.173 ns, hold +0.094 ns after the root stage's repair | r33 |
+| top route stage, global-route estimates by corner | setup and hold met | setup -0.657 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold +0.037 ns, after repair (the setup miss is left to the ECO stage) | r33 |
+| top routed, the flow's own extraction | setup and hold met at slow and fast | at the ECO stage's first round setup -0.852 ns against the loop stages' targets, hold -0.171 ns, 168 electrical misses; after its three rounds setup +0.119 ns and hold +0.003 ns, then 33 endpoints under 0.04 ns of hold at fast alone took a delay cell; at the end setup +0.140 ns, hold +0.037 ns, no electrical miss | r33 |
+| top at global route | no overflow | 0 at the route stage's first global route; the route stage stops on overflow (r32b did, at 160 over in 123 gcells) | r33, r32b |
+| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.930 to 4.523 ns at slow, skew 0.592 ns; the top's registers 4.055 to 4.523 ns, the tiles' 3.930 to 4.371 ns, the SRAMs 4.000 to 4.179 ns; tile alone 0.956 to 1.165 ns | r33 data, r09 |
+| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 120.4 ps, mean `core_clk` arrival 4.261 ns at slow, port skew 0.206 ns (limit 0.5 ns) | r33 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
-| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r31 |
-| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r31 |
-| top routed size | reported | 41,619 cells, 832,398 um2 without fill; wire 3,482,922 um | r31 |
-| top's own size | about 14,000 cells | 26,653 cells at synthesis | r31 |
+| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r33 |
+| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r33 |
+| top routed size | reported | 41,694 cells, 833,332 um2 without fill; wire 3,486,091 um | r33 |
+| top's own size | about 14,000 cells | 26,653 cells at synthesis | r33 |
 | tile utilization at start | 58% | 58.10% | r02 |
 | top utilization at start (placeable area) | 52% | 51.84% | r31 |
-| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r31 |
+| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r33 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.477 ns (2.319 / 2.795 / 2.623 / 2.330 ns) | r31 data |
-| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r31 data |
-| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r31 |
-| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r31 |
-| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r31 data |
-| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | r31 data |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.198% (2.38 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r31 |
-| power of the workload | reported | tile 28.18 mW; top 208.48 mW in all, the tiles each at their own run's 28.18 mW | r31 |
-| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r31 |
-| antennas, sign-off | ratio limits | tile and top pass (the tile's inputs are not checked for want of gate areas in its LEF) | r31 |
-| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: pass, 8 items, none over | r31 data |
-| electrical limits | Liberty and SDC limits, and 0.5 ns at the tiles' inputs | tile pass; top pass (19 of 19 items) | r31 |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed); release bars (`signoff run --release`): tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed) | r31 |
+| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.447 ns (2.412 / 2.860 / 2.515 / 2.429 ns) | r33 data |
+| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r33 data |
+| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r33 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r33 |
+| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r33 data |
+| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | r33 data |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.198% (2.38 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r33 |
+| power of the workload | reported | tile 28.18 mW; top 208.49 mW in all, the tiles each at their own run's 28.18 mW | r33 |
+| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r33 |
+| antennas, sign-off | ratio limits | tile and top pass, the nets into the tiles judged by the tile's LEF values | r33 |
+| antenna areas on the abstracts' pins | every signal pin that reaches a gate or a diffusion | tile 105 of 106 pins (`test_mode` reaches none); top 191 of 222 (29 AHB inputs that no logic reads) | r33 |
+| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: open, 10 of 26 items over, all at one gate inside SRAM 1 at 221.0 (listed in `signoff/pending`); r32a: 16 items, none over | r33 data, r32a |
+| hand-off views against the layout (own script) | LEF pins equal the database's; each port group's worst setup and hold from the slow and fast models within 0.05 ns of the routed top | pass: 222 pins and 305 rectangles equal; every group within 0.001 ns | r33 data |
+| electrical limits | Liberty and SDC limits, and 0.5 ns at the tiles' inputs | tile pass; top pass | r33 |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed); release bars (`signoff run --release`): tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed) | r33 |
 
 Rows marked "data" were made by the project's own scripts on the databases of
 that run (`scripts/check_loop_balance.py`, `scripts/check_cloned_loads.py`,
-`scripts/flat_timing.py`, `scripts/insertion_delay.py`).
+`scripts/flat_timing.py`, `scripts/insertion_delay.py`,
+`scripts/strict_antenna.py`, `scripts/view_check.py`).
 
 ## Tools
 
@@ -155,27 +171,32 @@ insertion delay and skew over both levels, flat timing across the hierarchy
 (both netlists and SPEFs, both modes, slow and fast), the scan shift simulation
 through all 16 chains, the four-state simulation, the supply feed points
 (`scripts/supply_sources.py`: every tile must see the same TopMetal1 straps,
-and the committed `[power]` sources must match the top's database), and a
-stricter copy of the kit's antenna deck on the top's GDS
-(`scripts/strict_antenna.py`), which sees the SRAMs' and tiles' inputs that
-neither `signoff` nor the router's check judges, since the tile's LEF carries
-no antenna areas. Each of these checks was seen to fail on a bad input: all
-but the antenna and supply checks have a `--self-test` that runs it on one
-and passes only if that fails, the antenna check failed on r10's and r19's
-GDS, and the supply check failed on r19's database, whose three tile columns
-saw three strap offsets. A check listed in
+and the committed `[power]` sources must match the top's database), the
+top's hand-off views against its layout (`scripts/view_check.py`: every
+pin of `msdd_top.lef` against the final database, and each port group's
+worst setup and hold from the slow and fast Liberty models, timed around
+one instance, within 0.05 ns of the routed top on its own extraction), and
+a stricter copy of the kit's antenna deck on the top's GDS
+(`scripts/strict_antenna.py`), which judges the flat nets where the top's
+wires and the tiles' or SRAMs' add up. Each of these checks was seen to
+fail on a bad input: all but the antenna, supply and view checks have a
+`--self-test` that runs it on one and passes only if that fails, the
+antenna check failed on r10's and r19's GDS, the supply check failed on
+r19's database, whose three tile columns saw three strap offsets, and the
+view check failed on r32a's models, written without the derates, on a LEF
+with one pin moved and on the fast model given as the slow one. A check listed in
 `signoff/pending` counts as open, not passed. With nothing pending,
 `signoff run signoff/NAME.toml --release` applies the release bars, which
 compare the figures with `runs/signoff.csv`.
 
-On this machine (r31, from an empty build folder, beside other runs of
-the same flow) the stages up to both levels' views took 76 minutes: the
-tile's about 12 (its route stage 626 s), the top's placement, tree, root
-and diode stages about five, its route stage 22 minutes (1,335 s), its ECO
-stage 32 minutes (1,919 s) and its finish and abstract stages three. The
-tile's sign-off then took 9 minutes, the top's 34 and `make own-checks`
-13 (the strict antenna deck 12), 133 minutes in all. `runs/signoff.csv`
-holds r31's figures, which its `--record` wrote.
+On this machine (r33, from an empty build folder, beside other runs of
+the same flow) the stages up to both levels' views took 84 minutes: the
+tile's about 12 (its route stage 676 s), the top's placement, tree, root
+and diode stages about five, its route stage 26 minutes (1,569 s), its ECO
+stage 34 minutes (2,054 s) and its finish and abstract stages three. The
+tile's sign-off then took 8 minutes, the top's 32 and `make own-checks`
+13 (the strict antenna deck 11), 137 minutes in all. `runs/signoff.csv`
+holds r33's figures, which its `--record` wrote.
 The insertion delay check holds
 the registers of both levels to 3.9 to 4.6 ns and every sink, SRAMs
 included, to 4.6 ns and 0.7 ns of skew.
@@ -205,7 +226,12 @@ time for cells of the same width, longer (about 0.08 ns more each) until
 the registers' range is centred in 3.9 to 4.6 ns, or shorter (about
 0.15 ns less) while the latest sink lies within 0.05 ns of 4.6 ns. After
 the last round, a buffer still over its capacitance limit takes the next
-drive strength and its nets are routed again. A fourth round, tried on
+drive strength and its nets are routed again, and each endpoint whose hold
+at fast, timed alone in sign-off's `func` and `shift` constraints on the
+last extraction (`flow/scripts/hold_check.tcl`), is under 0.04 ns gets a
+delay cell in front of its pin (`ECO_HOLD_TARGET`); the rounds' own hold
+repair times placement estimates and reads hold too high
+(`runs/r32_antenna_views_hold.rst`). A fourth round, tried on
 r29's route at commit `477b836` (r29e), ended further from setup and the
 loop balance and was taken back (`runs/r29_routed_tree.rst`). `make signoff RECORD=--record` writes a run's figures to
 `runs/signoff.csv` in place of comparing them.
