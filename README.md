@@ -150,7 +150,7 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`93f83a2` with an empty HOME, it took 465 s on this machine, with 14
+`285bee1` with an empty HOME, it took 511 s on this machine, with 14
 passed and 0 failed.
 
 ## Sign-off
