@@ -964,9 +964,9 @@ On r33's layout:
 
 - The strict copy of the kit's antenna deck (``scripts/strict_antenna.py``)
   reads one net at 221.0 against 220, on Metal3 to TopMetal2, at two
-  gates inside SRAM 1 at x 706.6 um, behind its ``A_CLK`` or its
-  ``A_MEN`` pin (not told apart). The kit's own deck, as sign-off runs
-  it, passes. It is listed in ``signoff/pending``. r32a, the same layout
+  gates inside SRAM 1 at x 706.6 um, by the router's figures behind its
+  ``A_CLK`` pin, whose clock net has no diode. The kit's own deck, as sign-off runs it, and
+  the router's check pass. It is listed in ``signoff/pending``. r32a, the same layout
   before the ECO stage's last changes, read 16 items with none over.
 - Hold is at least 0.037 ns at the top and 0.095 ns in the tile, at
   every mode and corner on sign-off's extraction. The ECO stage times

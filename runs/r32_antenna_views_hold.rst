@@ -388,11 +388,19 @@ and hold at fast gained 0.034 ns.
 Open
 ----
 
-- The strict antenna item. The routes of r32a and r33 differ only in the
-  ECO's repairs and reroutes, and r32a read none over, so the item rests
-  on how the router and its antenna repair see SRAM inputs, through the
-  SRAM's LEF and one diode beside each input but the clock. It was not
-  followed to a fix in this run series.
+- The strict antenna item. ``check_antennas -net clock_eco_balance_4_net
+  -verbose`` on both databases (own probe) reads SRAM 1's ``A_CLK`` at a
+  cumulative ratio of 162.3 on Metal3 and 288.9 on Metal4 in r32a, and
+  199.5 and 325.7 in r32c and r33, which it passes because the driver's
+  diffusion raises its limit. The clock net, some 200 um long, has no
+  diode: the diode stage leaves the SRAMs' clock pins out. The ECO's
+  reroutes lengthened its Metal3, and the strict deck, which does not
+  count a driver that joins only through a higher metal, reads 221.0
+  there; the deck's report names the gates, not the pin, and ``A_MEN``
+  beside it reads 23.7 in the router's check, so ``A_CLK`` is taken for
+  the net. A
+  diode beside each SRAM clock pin is the fix to try next; it was not
+  run.
 - The hold patches route every net of a patched cell again (879 nets for
   33 delay cells), clock nets included.
 - Release 1.4 is not tagged: the strict antenna item is open.
