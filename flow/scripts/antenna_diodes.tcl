@@ -52,15 +52,19 @@ puts "added $count diodes at the tiles' edges"
 # The SRAM's abstract gives each input far less metal of its own than the
 # kit's antenna deck finds in its layout, so the router can leave a long
 # wire on an input that the deck then fails. Every SRAM input that logic
-# drives gets a diode beside its pin, on the street's side.
+# drives gets a diode beside its pin, on the street's side. The clock pins
+# get one too: on r33 the strict copy of the deck read 221.0 against 220
+# at SRAM 1's clock input, whose net, about 200 um from the ECO's balance
+# delay, had no diode; the router's check passed it at 199.5 on Metal3,
+# since it lets the driver's diffusion raise the limit. A balance delay
+# that the ECO puts ahead of the pin takes the diode with the pin.
 set tile_diodes $count
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "msdd_tile"} continue
   set outline [$sram getBBox]
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
     set driver [lindex [lmap it [$net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}] 0]
     if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
     set box [$iterm getBBox]

@@ -59,6 +59,26 @@ proc insert_clock_cell {net master_name name x y {loads {}}} {
   return $inst
 }
 
+# A pin with the antenna diodes that stand within 30 um of it on its net,
+# for a cell inserted ahead of the pin: the diodes then stay on the pin's
+# short net, which they were placed to protect, where left on the driver's
+# side they would leave the new net from the inserted cell to the pin bare.
+proc pin_and_diodes {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set loads [list $iterm]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [[$other getInst] getLocation] diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) < 30 * $dbu} {
+      lappend loads $other
+    }
+  }
+  return $loads
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -217,7 +217,7 @@ proc balance_routed_branches {tile_view spread spef} {
       }
       if {$below} continue
       set first [expr {$floor - $low > 0.22 && $high + 0.4 <= $ceiling ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      lappend added [delay_clock_branch [$iterm getNet] clock_eco_balance_[incr names] [list $iterm] $first] pin:$key
+      lappend added [delay_clock_branch [$iterm getNet] clock_eco_balance_[incr names] [pin_and_diodes $iterm] $first] pin:$key
     }
     if {![llength $added]} {
       lappend lines "balance: no branch left that a delay keeps ahead of the latest sink"

@@ -256,14 +256,7 @@ proc hold_patches {misses target spef} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set loads [list $iterm]
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
-      lassign [[$other getInst] getLocation] diode_x diode_y
-      if {abs($diode_x - $x) + abs($diode_y - $y) < 30 * $dbu} {
-        lappend loads $other
-      }
-    }
+    set loads [pin_and_diodes $iterm]
     set before [get_property $pin slack_min]
     set delay_name eco_hold_[incr ::hold_delays]
     set delay [insert_clock_cell $net [lindex $delays 0] $delay_name [expr {$x / $dbu}] [expr {$y / $dbu}] $loads]
