@@ -11,13 +11,19 @@ set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 
-proc add_diode {net x y {prefix tile_diode}} {
+# A diode placed for one pin names it in a property antenna_pin, so that
+# a cell that the ECO inserts ahead of the pin takes the diode with the
+# pin (pin_and_diodes in clock_edit.tcl).
+proc add_diode {net x y {prefix tile_diode} {pin ""}} {
   set name "${prefix}_$::count"
   incr ::count
   set inst [odb::dbInst_create $::block $::diode $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
+  if {$pin ne ""} {
+    odb::dbStringProperty_create $inst antenna_pin $pin
+  }
 }
 
 foreach tile [$block getInsts] {
@@ -56,8 +62,8 @@ puts "added $count diodes at the tiles' edges"
 # get one too: on r33 the strict copy of the deck read 221.0 against 220
 # at SRAM 1's clock input, whose net, about 200 um from the ECO's balance
 # delay, had no diode; the router's check passed it at 199.5 on Metal3,
-# since it lets the driver's diffusion raise the limit. A balance delay
-# that the ECO puts ahead of the pin takes the diode with the pin.
+# since it lets the driver's diffusion raise the limit. A delay that the
+# ECO puts ahead of an SRAM pin takes the pin's diode with it.
 set tile_diodes $count
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "msdd_tile"} continue
@@ -74,7 +80,7 @@ foreach sram [$block getInsts] {
     } else {
       set y [expr {[$outline yMax] + 12 * $dbu}]
     }
-    add_diode $net $x $y sram_diode
+    add_diode $net $x $y sram_diode "[$sram getName]/[[$iterm getMTerm] getName]"
   }
 }
 puts "added [expr {$count - $tile_diodes}] diodes at the SRAMs' inputs"

@@ -59,20 +59,27 @@ proc insert_clock_cell {net master_name name x y {loads {}}} {
   return $inst
 }
 
-# A pin with the antenna diodes that stand within 30 um of it on its net,
-# for a cell inserted ahead of the pin: the diodes then stay on the pin's
-# short net, which they were placed to protect, where left on the driver's
-# side they would leave the new net from the inserted cell to the pin bare.
+# A pin with the antenna diodes that protect it, for a cell inserted ahead
+# of the pin: the diodes within 30 um of the pin on its net, and those that
+# the diode stage placed for the pin (a property antenna_pin that names
+# it; the SRAMs' diodes stand about 45 um from their pins, below the
+# macros' placement halo, where registers of the same clock net can stand
+# nearer). They then stay on the pin's own net, which they were placed to
+# protect, where left on the driver's side they would leave the new net
+# from the inserted cell to the pin bare.
 proc pin_and_diodes {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set loads [list $iterm]
   foreach other [[$iterm getNet] getITerms] {
-    if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
-    lassign [[$other getInst] getLocation] diode_x diode_y
-    if {abs($diode_x - $x) + abs($diode_y - $y) < 30 * $dbu} {
+    set diode [$other getInst]
+    if {[[$diode getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$diode getLocation] diode_x diode_y
+    set tag [odb::dbStringProperty_find $diode antenna_pin]
+    if {abs($diode_x - $x) + abs($diode_y - $y) < 30 * $dbu || ($tag ne "NULL" && [$tag getValue] eq $name)} {
       lappend loads $other
     }
   }
