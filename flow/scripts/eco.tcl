@@ -572,88 +572,90 @@ for {set round 1} {$round <= [setting ECO_ROUNDS]} {incr round} {
 }
 
 # SUMMARY
-if {$round > [setting ECO_ROUNDS]} {
-  extract_corners ${base}_final
-  if {[llength [setting ECO_LOOP_STAGES]]} {
-    foreach pattern [setting ECO_LOOP_STAGES] {
-      set_clock_uncertainty -setup 0 [get_pins $pattern/CLK]
-    }
-    foreach pattern [setting ECO_LOOP_STAGES] slack [loop_stage_slacks [setting ECO_LOOP_STAGES]] {
-      lappend history [format "after the last round: loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
-    }
+# This part runs however the rounds ended. A round whose extraction meets
+# setup and hold with no electrical miss ends them early, and on the build
+# of 3ac631e's flow the third round did so at a hold WNS of +0.027 ns,
+# which skipped the hold check at fast alone and its delay cells below.
+extract_corners ${base}_final
+if {[llength [setting ECO_LOOP_STAGES]]} {
+  foreach pattern [setting ECO_LOOP_STAGES] {
+    set_clock_uncertainty -setup 0 [get_pins $pattern/CLK]
+  }
+  foreach pattern [setting ECO_LOOP_STAGES] slack [loop_stage_slacks [setting ECO_LOOP_STAGES]] {
+    lappend history [format "after the last round: loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
+  }
+}
+set figures [slack_figures]
+set misses [electrical_misses [report_file eco_electrical_final.rpt]]
+lappend history [format "after the last round: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
+  {*}$figures $misses]
+
+# FINAL SIZING AND CLOCK SLEW
+# The last round's routing can leave a buffer just over its capacitance
+# limit: on r28b the input buffer of ahb_hwdata[1], a buf_1 with 0.9 mm of
+# wire to its one load, drove 0.31 pF against 0.30 pF after the third
+# round. Buffers over their limit then take the next drive strength, and
+# their nets alone are routed again; a miss on any other cell stops the
+# stage. Register clock pins over ECO_CLOCK_SINK_SLEW at typical get a
+# buffer beside them (split_clock_sinks).
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+set resized 0
+if {$misses > 0 && "electrical" in [setting ECO_REPAIRS]} {
+  foreach {port value} [setting REPAIR_CASE_PORTS] {
+    unset_case_analysis [get_ports $port]
+  }
+  set resized [resize_capacitance_misses [report_file eco_capacitance_final.rpt]]
+  foreach {port value} [setting REPAIR_CASE_PORTS] {
+    set_case_analysis $value [get_ports $port]
+  }
+  lappend history "final sizing: $resized buffers over their capacitance limit"
+}
+set split {}
+if {[llength [setting ECO_CLOCK_SINK_SLEW]]} {
+  set slew_misses [clock_slew_misses ${base}_final]
+  lappend history [format "after the last round: %d register clock pins over %s ns at typical%s" [llength $slew_misses] \
+    [setting ECO_CLOCK_SINK_SLEW] [expr {[llength $slew_misses] ? ", worst [lindex $slew_misses 0 1] ns at [lindex $slew_misses 0 0]" : ""}]]
+  set split [split_clock_sinks $slew_misses]
+  if {[llength $split]} {
+    estimate_parasitics -placement
+    read_corner_parasitics ${base}_final.spef
+  }
+  lappend history "clock slew: [llength $split] leaf nets split"
+}
+set patches {}
+if {"hold" in [setting ECO_REPAIRS] && [llength [setting ECO_HOLD_TARGET]]} {
+  set hold_misses [fast_hold_misses ${base}_final [setting ECO_HOLD_TARGET]]
+  set patches [hold_patches $hold_misses [setting ECO_HOLD_TARGET] ${base}_final.spef]
+  lappend history [format "after the last round: %d endpoints under %s ns of hold at fast alone%s, %d got a delay cell" \
+    [llength $hold_misses] [setting ECO_HOLD_TARGET] \
+    [expr {[llength $hold_misses] ? ", worst [lindex $hold_misses 0 2] ns at [join [lrange [lindex $hold_misses 0] 0 1] /]" : ""}] \
+    [llength $patches]]
+}
+if {$resized > 0 || [llength $split] || [llength $patches]} {
+  foreach line [reroute_changes $before {} "final sizing" final] {
+    lappend history $line
+  }
+  extract_corners ${base}_sized
+  if {[llength $patches]} {
+    set hold_misses [fast_hold_misses ${base}_sized [setting ECO_HOLD_TARGET]]
+    lappend history [format "after the final sizing: %d endpoints under %s ns of hold at fast alone%s" \
+      [llength $hold_misses] [setting ECO_HOLD_TARGET] \
+      [expr {[llength $hold_misses] ? ", worst [lindex $hold_misses 0 2] ns at [join [lrange [lindex $hold_misses 0] 0 1] /]" : ""}]]
   }
   set figures [slack_figures]
-  set misses [electrical_misses [report_file eco_electrical_final.rpt]]
-  lappend history [format "after the last round: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
+  set misses [electrical_misses [report_file eco_electrical_sized.rpt]]
+  lappend history [format "after the final sizing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
     {*}$figures $misses]
-
-  # FINAL SIZING AND CLOCK SLEW
-  # The last round's routing can leave a buffer just over its capacitance
-  # limit: on r28b the input buffer of ahb_hwdata[1], a buf_1 with 0.9 mm of
-  # wire to its one load, drove 0.31 pF against 0.30 pF after the third
-  # round. Buffers over their limit then take the next drive strength, and
-  # their nets alone are routed again; a miss on any other cell stops the
-  # stage. Register clock pins over ECO_CLOCK_SINK_SLEW at typical get a
-  # buffer beside them (split_clock_sinks).
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
+  foreach pattern [setting ECO_LOOP_STAGES] slack [loop_stage_slacks [setting ECO_LOOP_STAGES]] {
+    lappend history [format "after the final sizing: loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
   }
-  set resized 0
-  if {$misses > 0 && "electrical" in [setting ECO_REPAIRS]} {
-    foreach {port value} [setting REPAIR_CASE_PORTS] {
-      unset_case_analysis [get_ports $port]
-    }
-    set resized [resize_capacitance_misses [report_file eco_capacitance_final.rpt]]
-    foreach {port value} [setting REPAIR_CASE_PORTS] {
-      set_case_analysis $value [get_ports $port]
-    }
-    lappend history "final sizing: $resized buffers over their capacitance limit"
-  }
-  set split {}
   if {[llength [setting ECO_CLOCK_SINK_SLEW]]} {
-    set slew_misses [clock_slew_misses ${base}_final]
-    lappend history [format "after the last round: %d register clock pins over %s ns at typical%s" [llength $slew_misses] \
+    set slew_misses [clock_slew_misses ${base}_sized]
+    lappend history [format "after the final sizing: %d register clock pins over %s ns at typical%s" [llength $slew_misses] \
       [setting ECO_CLOCK_SINK_SLEW] [expr {[llength $slew_misses] ? ", worst [lindex $slew_misses 0 1] ns at [lindex $slew_misses 0 0]" : ""}]]
-    set split [split_clock_sinks $slew_misses]
-    if {[llength $split]} {
-      estimate_parasitics -placement
-      read_corner_parasitics ${base}_final.spef
-    }
-    lappend history "clock slew: [llength $split] leaf nets split"
-  }
-  set patches {}
-  if {"hold" in [setting ECO_REPAIRS] && [llength [setting ECO_HOLD_TARGET]]} {
-    set hold_misses [fast_hold_misses ${base}_final [setting ECO_HOLD_TARGET]]
-    set patches [hold_patches $hold_misses [setting ECO_HOLD_TARGET] ${base}_final.spef]
-    lappend history [format "after the last round: %d endpoints under %s ns of hold at fast alone%s, %d got a delay cell" \
-      [llength $hold_misses] [setting ECO_HOLD_TARGET] \
-      [expr {[llength $hold_misses] ? ", worst [lindex $hold_misses 0 2] ns at [join [lrange [lindex $hold_misses 0] 0 1] /]" : ""}] \
-      [llength $patches]]
-  }
-  if {$resized > 0 || [llength $split] || [llength $patches]} {
-    foreach line [reroute_changes $before {} "final sizing" final] {
-      lappend history $line
-    }
-    extract_corners ${base}_sized
-    if {[llength $patches]} {
-      set hold_misses [fast_hold_misses ${base}_sized [setting ECO_HOLD_TARGET]]
-      lappend history [format "after the final sizing: %d endpoints under %s ns of hold at fast alone%s" \
-        [llength $hold_misses] [setting ECO_HOLD_TARGET] \
-        [expr {[llength $hold_misses] ? ", worst [lindex $hold_misses 0 2] ns at [join [lrange [lindex $hold_misses 0] 0 1] /]" : ""}]]
-    }
-    set figures [slack_figures]
-    set misses [electrical_misses [report_file eco_electrical_sized.rpt]]
-    lappend history [format "after the final sizing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d electrical misses" \
-      {*}$figures $misses]
-    foreach pattern [setting ECO_LOOP_STAGES] slack [loop_stage_slacks [setting ECO_LOOP_STAGES]] {
-      lappend history [format "after the final sizing: loop stage %s: worst slack %.3f ns without uncertainty" $pattern $slack]
-    }
-    if {[llength [setting ECO_CLOCK_SINK_SLEW]]} {
-      set slew_misses [clock_slew_misses ${base}_sized]
-      lappend history [format "after the final sizing: %d register clock pins over %s ns at typical%s" [llength $slew_misses] \
-        [setting ECO_CLOCK_SINK_SLEW] [expr {[llength $slew_misses] ? ", worst [lindex $slew_misses 0 1] ns at [lindex $slew_misses 0 0]" : ""}]]
-    }
   }
 }
 if {[llength [setting ECO_CLOCK_WINDOW]]} {
