@@ -880,7 +880,10 @@ router, its antenna check and sign-off judge the nets into the tiles. The
 abstract leaves out the tile's own wires on those nets, which the GDS's
 antenna deck adds to the top's, so every tile input and every top gate that
 a tile drives still has a diode beside it. Every SRAM input that
-the top's logic drives has one beside its pin as well. The SRAM's LEF gives
+the top's logic or clock tree drives has one beside its pin as well, the
+clock inputs included (r33's layout, whose SRAM clock inputs had none,
+read 221.0 at SRAM 1's clock input in the strict deck below), and a delay
+that the ECO stage puts ahead of such a pin takes its diode along. The SRAM's LEF gives
 such an input about 9 of antenna ratio in the macro's own Metal2, while on
 r10 the kit's deck counted 60.5 up to Metal2 on one input net of SRAM 7. With
 the top's Metal3 and Metal4 that net reached 244, against the rule's 200,

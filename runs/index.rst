@@ -578,3 +578,43 @@ reach.
      - 0
      - 833,332
      - `r32 <r32_antenna_views_hold.rst>`_
+   * - r34a
+     - ``bdc55de`` (from r33's build folder)
+     - top
+     - ECO: a diode at each SRAM clock input; the ECO's rounds ended
+       early at the third, which skipped the hold check at fast alone
+       (hold +0.027 ns on the stage's extraction); stopped after the ECO
+     - +0.064
+     - 0
+     - +0.027 (fast, own extraction)
+     - 0 at global route; detailed route 0
+     - 0
+     - -
+     - `r34 <r34_sram_clock_diodes.rst>`_
+   * - r34b
+     - ``eb07aec`` (from r33's build folder)
+     - tile, top
+     - sign-off: diodes tagged with their SRAM pins and the ECO's hold
+       check after any last round (35 delay cells); both levels SIGNOFF
+       PASS; strict antenna deck 0 items; hold +0.028 ns at fast
+     - +0.115
+     - 0
+     - +0.028 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 832,844
+     - `r34 <r34_sram_clock_diodes.rst>`_
+   * - r34
+     - ``eb07aec``
+     - tile, top
+     - ``make signoff RECORD=--record`` from an empty build folder: the
+       databases of r34b byte for byte; both levels SIGNOFF PASS; every
+       own check passes, the strict antenna deck with 0 items; release
+       bars pass; release 1.4
+     - +0.115
+     - 0
+     - +0.028 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 832,844
+     - `r34 <r34_sram_clock_diodes.rst>`_

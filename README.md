@@ -12,44 +12,50 @@ port.
 
 ![Top level, routed](doc/images/top_routed.png)
 
-The routed top of r33, the clean rebuild of commit `b521285` (drawn by
+The routed top of r34, the clean rebuild of commit `eb07aec` (drawn by
 `scripts/layout_picture.py` from `final.odb`): tiles in light grey, SRAMs
 in dark grey, and the top's cells coloured by unit (reprocessor red, with
 its lane in the second cluster's street and reaching east past the
 cluster, its output FIFO at the east end, bank registers olive).
 
-**Status: release 1.3 (r31) is the latest signed-off release. Release 1.4
-is not released: r33, `make signoff RECORD=--record` at commit `b521285`
-from an empty build folder, gave SIGNOFF PASS for the tile (28 passed) and
-for the top (30 passed), and every one of the project's own checks passed
-but the strict antenna deck, which reads one SRAM input of the top at
-221.0 against its limit of 220; that item is listed in `signoff/pending`
-with its cause as far as it is known. The release bars (`signoff run
---release`) passed at both levels on r33's build. The figures in the table are
-r33's unless a row names another run, and `runs/signoff.csv` holds r33's
-recorded figures. The commits after `b521285` change documents, run
-records, `runs/signoff.csv`, `signoff/pending` and
-`scripts/clock_gate_sites.tcl` only; no file that the flow reads.**
+**Status: release 1.4 (r34, tag `v1.4`) is the latest signed-off release.
+r34, `make signoff RECORD=--record` at commit `eb07aec` from an empty
+build folder, gave SIGNOFF PASS for the tile (28 passed) and for the top
+(30 passed); every one of the project's own checks passed, the strict
+antenna deck with no item over its limit, and the release bars
+(`signoff run --release`) passed at both levels on r34's build. One
+figure misses release 1.4's own hold target of 0.03 ns: the top's hold at
+fast is +0.028 ns, at SRAM 6's `A_DIN[7]` (see below and the integration
+notes). The figures in the table are r34's unless a row names another
+run, and `runs/signoff.csv` holds r34's recorded figures. The commits
+after `eb07aec` up to the tag change documents, run records,
+`runs/signoff.csv` and `signoff/pending` only; no file that the flow
+reads.**
 
 | release | tag | run | commit of the run | verdict |
 |---|---|---|---|---|
-| 1.4 | none | r33 | `b521285` | both levels SIGNOFF PASS; own checks open (strict antenna deck, one SRAM input at 221.0 of 220) |
+| 1.4 | `v1.4` | r34 | `eb07aec` | both levels SIGNOFF PASS, own checks pass, release bars pass; hold at fast +0.028 ns, under the release's 0.03 ns target at one SRAM input |
 | 1.3 | `v1.3` | r31 | `295b228` | both levels SIGNOFF PASS, own checks pass, release bars pass |
 | 1.2 | `v1.2` | r28d | see `runs/index.rst` | signed off |
 | 1.1 | `v1.1` | r27 | see `runs/index.rst` | signed off |
 | 1.0 | `v1.0` | r26 | see `runs/index.rst` | signed off |
 
-What r33 changed against r31 (`runs/r32_antenna_views_hold.rst`):
+What r34 changed against r31, release 1.3 (`runs/r32_antenna_views_hold.rst`,
+`runs/r34_sram_clock_diodes.rst`):
 
 - Both abstracts give each signal pin its antenna gate and diffusion
   areas, so the top's router and sign-off judge the nets into the tiles
   and the chip can judge the nets into the top.
+- Each SRAM clock input has an antenna diode beside it, and a delay that
+  the ECO stage puts ahead of an SRAM pin takes the pin's diode along. On
+  r33, whose SRAM clock inputs had none, the strict antenna deck read
+  221.0 against 220 at SRAM 1's clock input; r34 reads no item over.
 - The ECO stage's hold repair timed placement estimates, whose capacitance
-  is raised for setup, and stopped short on the extraction; with the
-  antenna change alone the top missed hold at fast by 1.4 ps (r32a). After
-  its last round the stage now times hold at fast alone in sign-off's two
-  modes on the extraction and puts a delay cell in front of each endpoint
-  under 0.04 ns; r33's worst hold is +0.037 ns.
+  is raised for setup, and stopped short on the extraction. After its
+  rounds the stage now times hold at fast alone in sign-off's two modes
+  on the extraction and puts a delay cell in front of each endpoint under
+  0.04 ns, however the rounds end (on r34b the third round met setup and
+  hold at its start and ended them before that check).
 - `write_timing_model` left the 5% derates out of the Liberty models'
   input constraints, up to 0.36 ns optimistic at slow; the sign-off views
   now carry them, and a new own check holds the top's LEF and Liberty
@@ -58,8 +64,15 @@ What r33 changed against r31 (`runs/r32_antenna_views_hold.rst`):
   the lane's input registers in the middle, which release 1.3's notes took
   for the lane.
 
-r33 repeats r32c, which ran the same flow from r32a's route, byte for byte
-(`final.odb` of both levels).
+Release 1.4's hold at fast reaches +0.028 ns at SRAM 6's `A_DIN[7]`, 2 ps
+under the 0.03 ns that the release aimed at. After its rounds the ECO
+stage put 35 delay cells in front of the endpoints under 0.04 ns, and
+then routed again every net of each cell that got one (730 nets), all of
+SRAM 6's among them, its clock net and `A_DIN[7]`'s included; six
+endpoints that the stage's check had read over 0.04 ns came out under
+it, none under 0.028 ns. The flow change that routes only the changed
+pins' nets was tried after the release (`runs/r34_sram_clock_diodes.rst`). r34 repeats r34b, which ran the same flow from
+a copy of r33's build folder, byte for byte (`final.odb` of both levels).
 
 The RTL is frozen and unchanged since commit `cc7adfd`; the outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
@@ -69,50 +82,52 @@ freeze).
 
 Each figure names the run that made it; the runs, with their commits, are in
 `runs/index.rst`. The function figures come from commit `cc7adfd`, the RTL
-freeze. "sign-off" is the recorded run of the `signoff` command, r33's at
-both levels. r33's tile is r30's and r31's byte for byte (`final.odb`
+freeze. "sign-off" is the recorded run of the `signoff` command, r34's at
+both levels. r34's tile is r30's, r31's and r33's byte for byte (`final.odb`
 `9b5bb643`), and its sign-off wrote the same figures as r09's, so rows
-that name r09 hold for r33's tile.
+that name r09 hold for r34's tile. r34's top repeats r33's up to its
+clock tree's root stage (`4_1_root.odb`), so the rows of the stages before
+the route hold for both.
 
 | target | required | measured | run |
 |---|---|---|---|
-| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.061 ns after the placement stage's repair | r33 |
-| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r33 |
-| tile, sign-off, `shift` | setup and hold met | setup +18.50 / +18.98 / +19.25 ns; hold +0.291 / +0.165 / +0.095 ns | r33 |
-| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.140 / +1.591 / +2.306 ns; hold +0.052 / +0.043 / +0.037 ns; TNS 0 | r33 |
-| top, sign-off, `shift` | setup and hold met | setup +19.13 / +19.47 / +19.65 ns; hold +0.052 / +0.043 / +0.037 ns | r33 |
-| hold margin, every level, mode and corner | at least 0.03 ns on sign-off's extraction (release 1.4) | top +0.037 ns (fast), tile +0.095 ns (fast) | r33 |
-| flat timing over both levels (own script) | no negative slack | `func`: setup +0.140 ns at slow, hold +0.039 ns at fast; `shift`: setup +19.126 ns, hold +0.039 ns; worst paths across the tiles' edges: hold 0.179 ns out of and 0.419 ns into a tile at fast | r33 data |
-| top after the tree, placement parasitics | setup and hold met | setup +0.173 ns, hold +0.094 ns after the root stage's repair | r33 |
-| top route stage, global-route estimates by corner | setup and hold met | setup -0.657 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold +0.037 ns, after repair (the setup miss is left to the ECO stage) | r33 |
-| top routed, the flow's own extraction | setup and hold met at slow and fast | at the ECO stage's first round setup -0.852 ns against the loop stages' targets, hold -0.171 ns, 168 electrical misses; after its three rounds setup +0.119 ns and hold +0.003 ns, then 33 endpoints under 0.04 ns of hold at fast alone took a delay cell; at the end setup +0.140 ns, hold +0.037 ns, no electrical miss | r33 |
-| top at global route | no overflow | 0 at the route stage's first global route; the route stage stops on overflow (r32b did, at 160 over in 123 gcells) | r33, r32b |
-| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.930 to 4.523 ns at slow, skew 0.592 ns; the top's registers 4.055 to 4.523 ns, the tiles' 3.930 to 4.371 ns, the SRAMs 4.000 to 4.179 ns; tile alone 0.956 to 1.165 ns | r33 data, r09 |
-| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 120.4 ps, mean `core_clk` arrival 4.261 ns at slow, port skew 0.206 ns (limit 0.5 ns) | r33 |
+| `core_clk` at the slow corner, placed | WNS at least -0.43 ns | tile +0.183 ns; top +0.061 ns after the placement stage's repair | r34 |
+| tile, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.091 / +0.958 / +1.437 ns; hold +0.291 / +0.165 / +0.095 ns; TNS 0 | r34 |
+| tile, sign-off, `shift` | setup and hold met | setup +18.50 / +18.98 / +19.25 ns; hold +0.291 / +0.165 / +0.095 ns | r34 |
+| top, sign-off, `func` | setup and hold met at slow, typical and fast | setup +0.115 / +2.010 / +2.581 ns; hold +0.055 / +0.044 / +0.028 ns; TNS 0 | r34 |
+| top, sign-off, `shift` | setup and hold met | setup +19.12 / +19.47 / +19.65 ns; hold +0.055 / +0.044 / +0.028 ns | r34 |
+| hold margin, every level, mode and corner | at least 0.03 ns on sign-off's extraction (release 1.4) | missed at the top by 2 ps: +0.028 ns at fast (SRAM 6's `A_DIN[7]`, in both modes), the ECO's last delay cells having routed its nets again; tile +0.095 ns (fast); r33: top +0.037 ns | r34, r33 |
+| flat timing over both levels (own script) | no negative slack | `func`: setup +0.115 ns at slow, hold +0.029 ns at fast; `shift`: setup +19.125 ns, hold +0.029 ns; worst paths across the tiles' edges: hold 0.212 ns out of and 0.410 ns into a tile at fast | r34 data |
+| top after the tree, placement parasitics | setup and hold met | setup +0.173 ns, hold +0.094 ns after the root stage's repair | r34 |
+| top route stage, global-route estimates by corner | setup and hold met | setup -0.201 ns with the flow's extra 1.75 ns on the lane's stages 3 and 4, hold +0.020 ns, after repair (the setup miss is left to the ECO stage); r33: -0.657 and +0.037 ns | r34 |
+| top routed, the flow's own extraction | setup and hold met at slow and fast | at the ECO stage's first round setup -0.717 ns against the loop stages' targets, hold -0.160 ns, 169 electrical misses; after its three rounds setup +0.115 ns and hold +0.027 ns, then 35 endpoints under 0.04 ns of hold at fast alone took a delay cell; at the end setup +0.115 ns, hold +0.028 ns (six endpoints under 0.04 ns, none of them patched), no electrical miss | r34 |
+| top at global route | no overflow | 0 at the route stage's first global route; the route stage stops on overflow (r32b did, at 160 over in 123 gcells) | r34, r32b |
+| `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.920 to 4.546 ns at slow, skew 0.626 ns; the top's registers 4.072 to 4.546 ns, the tiles' 3.920 to 4.355 ns, the SRAMs 4.016 to 4.150 ns; tile alone 0.956 to 1.165 ns | r34 data, r09 |
+| clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 126.6 ps, mean `core_clk` arrival 4.273 ns at slow, port skew 0.202 ns (limit 0.5 ns) | r34 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
-| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r33 |
-| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r33 |
-| top routed size | reported | 41,694 cells, 833,332 um2 without fill; wire 3,486,091 um | r33 |
-| top's own size | about 14,000 cells | 26,653 cells at synthesis | r33 |
+| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r34 |
+| tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r34 |
+| top routed size | reported | 41,671 cells, 832,844 um2 without fill; wire 3,484,951 um | r34 |
+| top's own size | about 14,000 cells | 26,653 cells at synthesis | r34 |
 | tile utilization at start | 58% | 58.10% | r02 |
 | top utilization at start (placeable area) | 52% | 51.84% | r31 |
-| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r33 |
+| top aspect | about 1.5 to 1 | 1.51 (2,824.32 x 1,871.10 um) | r34 |
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
-| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.447 ns (2.412 / 2.860 / 2.515 / 2.429 ns) | r33 data |
-| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r33 data |
-| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r33 |
-| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r33 |
-| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r33 data |
-| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | r33 data |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.198% (2.38 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r33 |
-| power of the workload | reported | tile 28.18 mW; top 208.49 mW in all, the tiles each at their own run's 28.18 mW | r33 |
-| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r33 |
-| antennas, sign-off | ratio limits | tile and top pass, the nets into the tiles judged by the tile's LEF values | r33 |
-| antenna areas on the abstracts' pins | every signal pin that reaches a gate or a diffusion | tile 105 of 106 pins (`test_mode` reaches none); top 191 of 222 (29 AHB inputs that no logic reads) | r33 |
-| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: open, 10 of 26 items over, all at one gate inside SRAM 1 at 221.0 (listed in `signoff/pending`); r32a: 16 items, none over | r33 data, r32a |
-| hand-off views against the layout (own script) | LEF pins equal the database's; each port group's worst setup and hold from the slow and fast models within 0.05 ns of the routed top | pass: 222 pins and 305 rectangles equal; every group within 0.001 ns | r33 data |
-| electrical limits | Liberty and SDC limits, and 0.5 ns at the tiles' inputs | tile pass; top pass | r33 |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed); release bars (`signoff run --release`): tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed) | r33 |
+| loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.430 ns (2.504 / 2.817 / 2.476 / 2.387 ns) | r34 data |
+| cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r34 data |
+| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r34 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r34 |
+| scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r34 data |
+| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | r34 data |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.198% (2.37 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r34 |
+| power of the workload | reported | tile 28.18 mW; top 208.48 mW in all, the tiles each at their own run's 28.18 mW | r34 |
+| DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r34 |
+| antennas, sign-off | ratio limits | tile and top pass, the nets into the tiles judged by the tile's LEF values | r34 |
+| antenna areas on the abstracts' pins | every signal pin that reaches a gate or a diffusion | tile 105 of 106 pins (`test_mode` reaches none); top 191 of 222 (29 AHB inputs that no logic reads) | r34 |
+| antennas, strict copy of the kit's deck (own script) | ratio at most 220 | top: pass, 0 items; r33: 10 of 26 items over, all at one gate inside SRAM 1 at 221.0, beside its clock input, which had no diode | r34 data, r33 data |
+| hand-off views against the layout (own script) | LEF pins equal the database's; each port group's worst setup and hold from the slow and fast models within 0.05 ns of the routed top | pass: 222 pins and 305 rectangles equal; every group within 0.001 ns | r34 data |
+| electrical limits | Liberty and SDC limits, and 0.5 ns at the tiles' inputs | tile pass; top pass | r34 |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed); release bars (`signoff run --release`): tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed); own checks pass | r34 |
 
 Rows marked "data" were made by the project's own scripts on the databases of
 that run (`scripts/check_loop_balance.py`, `scripts/check_cloned_loads.py`,
@@ -189,14 +204,15 @@ with one pin moved and on the fast model given as the slow one. A check listed i
 `signoff run signoff/NAME.toml --release` applies the release bars, which
 compare the figures with `runs/signoff.csv`.
 
-On this machine (r33, from an empty build folder, beside other runs of
-the same flow) the stages up to both levels' views took 84 minutes: the
-tile's about 12 (its route stage 676 s), the top's placement, tree, root
-and diode stages about five, its route stage 26 minutes (1,569 s), its ECO
-stage 34 minutes (2,054 s) and its finish and abstract stages three. The
-tile's sign-off then took 8 minutes, the top's 32 and `make own-checks`
-13 (the strict antenna deck 11), 137 minutes in all. `runs/signoff.csv`
-holds r33's figures, which its `--record` wrote.
+On this machine (r34, from an empty build folder, beside two other runs
+of the same flow) the stages up to both levels' views took 128 minutes:
+the tile's about 17 (its route stage 829 s), the top's synthesis,
+placement, tree, root and diode stages about eight, its route stage 35 minutes (2,101 s),
+its ECO stage 64 minutes (3,827 s) and its finish and abstract stages
+four. The tile's sign-off then took 10 minutes, the top's 37 and `make
+own-checks` 16 (the strict antenna deck 14), 191 minutes in all (r33, beside
+one other run, took 137).
+`runs/signoff.csv` holds r34's figures, which its `--record` wrote.
 The insertion delay check holds
 the registers of both levels to 3.9 to 4.6 ns and every sink, SRAMs
 included, to 4.6 ns and 0.7 ns of skew.
