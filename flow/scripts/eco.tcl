@@ -425,9 +425,14 @@ proc reroute_changes {before swapped label tag {repair_passes 0} {round 1}} {
   }
   check_placement -verbose
 
-  # Every net on a pin of a cell that was added, removed, resized, moved or
-  # had its pins swapped loses its wire, as it was before the repairs and as
-  # it is after them.
+  # Every net on a pin of a cell that was added, removed, resized or moved
+  # loses its wire, as it was before the repairs and as it is after them;
+  # of a cell that kept its master and place, only the nets of the pins
+  # whose net changed (a pin swap, a load moved behind a new buffer or
+  # delay cell). On r34b every net of a cell with one pin patched was
+  # routed again, 730 nets for 35 delay cells, the SRAMs' clock nets among
+  # them, and six endpoints that had been over the hold target came out
+  # under it, the worst at 0.028 ns.
   set touched [dict create]
   foreach inst $swapped {
     foreach iterm [$inst getITerms] {
@@ -443,8 +448,16 @@ proc reroute_changes {before swapped label tag {repair_passes 0} {round 1}} {
   }
   foreach states [list $before $now] others [list $now $before] {
     dict for {name state} $states {
-      if {[dict exists $others $name] && [dict get $others $name] eq $state} continue
+      set kept {}
+      if {[dict exists $others $name]} {
+        set other [dict get $others $name]
+        if {$other eq $state} continue
+        if {[lindex $other 0] eq [lindex $state 0]} {
+          set kept [lindex $other 1]
+        }
+      }
       foreach {pin net_name} [lindex $state 1] {
+        if {[dict exists $kept $pin] && [dict get $kept $pin] eq $net_name} continue
         set net [$::block findNet $net_name]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
           dict set touched $net_name $net
