@@ -618,3 +618,18 @@ reach.
      - 0
      - 832,844
      - `r34 <r34_sram_clock_diodes.rst>`_
+   * - r34c
+     - ``77ad678`` (from r34's route)
+     - tile, top
+     - sign-off after release 1.4: the ECO routes again only the changed
+       pins' nets of a cell that kept its master and place (72 nets for
+       35 delay cells, r34: 730); both levels SIGNOFF PASS; hold +0.040 ns
+       at fast; own checks pass but for the pending listing; not a clean
+       rebuild
+     - +0.148
+     - 0
+     - +0.040 (fast)
+     - 0 at global route; detailed route 0
+     - 0
+     - 831,917
+     - `r34 <r34_sram_clock_diodes.rst>`_

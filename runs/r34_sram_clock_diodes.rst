@@ -151,3 +151,43 @@ in front of SRAM 6's inputs, changed SRAM 6's connections, and the stage
 routed every net of each changed cell again (730 nets), this pin's and
 SRAM 6's clock net included. Six endpoints came out under 0.04 ns, none of
 them patched, and this one lowest. It is named in the integration notes.
+
+r34c: only the changed pins' nets routed again (after release 1.4)
+------------------------------------------------------------------
+
+``77ad678``, after the tag, changes which nets the ECO stage routes again
+after a round or its last delay cells: every net of a cell that was
+added, removed, resized or moved, as before, but of a cell that kept its
+master and place only the nets of the pins whose net changed (a pin swap,
+a load moved behind a new buffer or delay cell). It ran from a copy of
+r34b's build folder, from r34's route (``5_route.odb`` ``63074604``).
+The ECO stage's summary, at slow on its own extraction:
+
+- rounds: setup -0.717, +0.050 and +0.149 ns, hold -0.160, -0.085 and
+  -0.001 ns at their start; 842, 147 and 12 nets routed again (r34:
+  2,697, 1,350 and 105); detailed route 0 violations each time;
+- after the last round: setup +0.148 ns, hold -0.001 ns; ``35 endpoints
+  under 0.04 ns of hold at fast alone``, each given a delay cell (18 in
+  front of SRAM inputs); ``final sizing: 72 nets routed again`` (r34:
+  730); then ``0 endpoints under 0.04 ns of hold at fast alone``, setup
+  +0.148 ns, hold +0.040 ns, no electrical miss; loop stages 2.611 /
+  2.969 / 2.625 / 2.543 ns without uncertainty;
+- ``core_clk`` at slow: registers 4.073 to 4.533 ns, SRAMs 4.024 to
+  4.146 ns, tiles' pins 3.924 to 4.254 ns;
+- the stage took 3,174 s at the lowest scheduling priority beside three
+  other runs (r34's ECO 3,827 s).
+
+Sign-off on r34c's build (``final.odb`` ``725d4574``), not a recorded
+run: ``SIGNOFF PASS msdd_tile: 29 passed`` and ``SIGNOFF PASS msdd_top: 31
+passed``. Top: setup +0.148 / +2.053 / +2.611 ns and hold +0.070 /
++0.051 / +0.040 ns at slow / typical / fast in ``func``, the same hold in
+``shift``; clock slew at most 107.0 ps; port skew 0.203 ns; 41,619 cells,
+831,917 um2, wire 3,484,692 um; 208.47 mW. Own checks, with ``signoff/pending`` of that branch still listing the
+strict antenna item: every check passed, the strict antenna deck with 0
+items, which then failed as still listed.
+
+r34c is not a clean rebuild and not a release. r35, ``make signoff
+RECORD=--record`` at ``77ad678`` from an empty build folder, was started
+beside the release runs and had passed the tile's sign-off (28 passed) and
+was in the top's when the session's runs ended; it did not finish, and
+none of its figures is used here.

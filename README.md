@@ -74,6 +74,16 @@ it, none under 0.028 ns. The flow change that routes only the changed
 pins' nets was tried after the release (`runs/r34_sram_clock_diodes.rst`). r34 repeats r34b, which ran the same flow from
 a copy of r33's build folder, byte for byte (`final.odb` of both levels).
 
+**After release 1.4.** Commit `77ad678`, merged after the tag, changes
+the ECO stage's routing of its changes: a cell that keeps its master and
+place now loses only the wires of the pins whose net changed. On r34's
+route (r34c, not a clean rebuild) the stage then routed 72 nets again for
+its 35 delay cells instead of 730, and sign-off read SIGNOFF PASS at both
+levels with setup +0.148 ns and hold +0.040 ns at the top. Main therefore
+no longer rebuilds release 1.4's layout byte for byte; the table's
+figures remain r34's, from `eb07aec`. Its clean rebuild (r35) was started
+and did not finish.
+
 The RTL is frozen and unchanged since commit `cc7adfd`; the outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
 freeze).
