@@ -188,6 +188,8 @@ items, which then failed as still listed.
 
 r34c is not a clean rebuild and not a release. r35, ``make signoff
 RECORD=--record`` at ``77ad678`` from an empty build folder, was started
-beside the release runs and had passed the tile's sign-off (28 passed) and
-was in the top's when the session's runs ended; it did not finish, and
-none of its figures is used here.
+beside the release runs and had built both levels and passed the tile's
+sign-off (28 passed) when it was stopped in the top's sign-off, to leave
+the machine to CI. Its top ``final.odb`` is r34c's byte for byte
+(``725d4574``); it has no sign-off figures of its own, and none is used
+here.

@@ -81,8 +81,9 @@ route (r34c, not a clean rebuild) the stage then routed 72 nets again for
 its 35 delay cells instead of 730, and sign-off read SIGNOFF PASS at both
 levels with setup +0.148 ns and hold +0.040 ns at the top. Main therefore
 no longer rebuilds release 1.4's layout byte for byte; the table's
-figures remain r34's, from `eb07aec`. Its clean rebuild (r35) was started
-and did not finish.
+figures remain r34's, from `eb07aec`. Its clean rebuild (r35) built both levels,
+with the top's `final.odb` equal to r34c's byte for byte, and was stopped
+in the top's sign-off.
 
 The RTL is frozen and unchanged since commit `cc7adfd`; the outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
@@ -175,7 +176,7 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`285bee1` with an empty HOME, it took 511 s on this machine, with 14
+`a4eaa42` with an empty HOME, it took 526 s on this machine, with 14
 passed and 0 failed.
 
 ## Sign-off
