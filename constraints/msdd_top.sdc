@@ -133,15 +133,16 @@ set_max_delay [expr {$core_period - 0.5}] -ignore_clock_latency -from $committed
 # The committed set is still whenever the core samples it.
 set_false_path -hold -from $committed_set -to [get_clocks core_clk]
 
-# The acknowledge, reload and snapshot acknowledge flops enter two-stage
-# synchronizers on fab_clk.
-set core_requests [get_cells {u_control/u_cfg_seq/ack$* u_control/u_cfg_seq/reload$* u_control/u_counters/snap_ack$*}]
+# The acknowledge, reload, snapshot acknowledge and snapshot valid flops enter
+# two-stage synchronizers on fab_clk.
+set core_requests [get_cells {u_control/u_cfg_seq/ack$* u_control/u_cfg_seq/reload$* u_control/u_counters/snap_ack$* u_control/u_counters/snap_valid$*}]
 set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from $core_requests -to [get_clocks fab_clk]
 # The synchronizers stand between the two clocks, so hold has no meaning here.
 set_false_path -hold -from $core_requests -to [get_clocks fab_clk]
 
-# The snapshot registers are read over AHB only while the synchronized
-# snapshot acknowledge holds them still.
+# The snapshot registers have no reset and are loaded only between the rise
+# of snap_req and the synchronized acknowledge. The AHB side samples them
+# only outside that window, at least one fab_clk cycle after they last changed.
 set snapshot [get_cells {u_control/u_counters/snapshot*}]
 set_max_delay [expr {$fab_period - 0.5}] -ignore_clock_latency -from $snapshot -to [get_clocks fab_clk]
 # The snapshot registers are still whenever the AHB side samples them.

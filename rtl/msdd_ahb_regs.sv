@@ -30,7 +30,8 @@ module msdd_ahb_regs
   // SNAPSHOT HANDSHAKE
   output logic                                snap_req,
   input  logic                                snap_ack_sync,
-  input  logic [COUNTERS-1:0][COUNT_BITS-1:0] snapshot        // core_clk, still while SNAPSHOT_BUSY is low
+  input  logic                                snap_valid_sync,
+  input  logic [COUNTERS-1:0][COUNT_BITS-1:0] snapshot        // core_clk, still outside a handshake
 );
 
   localparam logic [9:0] WORD_ENABLE = 10'h040;
@@ -76,10 +77,11 @@ module msdd_ahb_regs
   end
 
   // The snapshot registers belong to core_clk and change only after snap_req
-  // rises and before snap_ack_sync does, so a counter is sampled at the end
-  // of its address phase only outside that window.
+  // rises and before snap_ack_sync does, even across a core reset, so a
+  // counter is sampled at the end of its address phase only outside that
+  // window. Without a snapshot since the last core reset the read returns 0.
   assign snapshot_moving = snap_req && !snap_ack_sync;
-  assign count_load = take && !ahb_hwrite && count_hit && !snapshot_moving;
+  assign count_load = take && !ahb_hwrite && count_hit && !snapshot_moving && snap_valid_sync;
 
   // DATA PHASE
   logic                  data_write;

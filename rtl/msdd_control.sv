@@ -48,6 +48,7 @@ module msdd_control
   logic                                reload;
   logic                                snap_req;
   logic                                snap_ack;
+  logic                                snap_valid;
   logic [HYPS-1:0][FREQ_BITS-1:0]      committed_freq;
   logic [HYPS-1:0]                     committed_enable;
   logic [COUNTERS-1:0][COUNT_BITS-1:0] snapshot;
@@ -56,6 +57,7 @@ module msdd_control
   logic ack_sync;
   logic reload_sync;
   logic snap_ack_sync;
+  logic snap_valid_sync;
 
   msdd_sync u_sync_ack (
     .clk   (fab_clk),
@@ -78,6 +80,13 @@ module msdd_control
     .q     (snap_ack_sync)
   );
 
+  msdd_sync u_sync_snap_valid (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (snap_valid),
+    .q     (snap_valid_sync)
+  );
+
   msdd_ahb_regs u_ahb_regs (
     .clk              (fab_clk),
     .rst_n            (fab_rst_n),
@@ -98,6 +107,7 @@ module msdd_control
     .committed_enable (committed_enable),
     .snap_req         (snap_req),
     .snap_ack_sync    (snap_ack_sync),
+    .snap_valid_sync  (snap_valid_sync),
     .snapshot         (snapshot)
   );
 
@@ -131,6 +141,7 @@ module msdd_control
     .count_dropped_burst  (count_dropped_burst),
     .snap_req             (snap_req),
     .snap_ack             (snap_ack),
+    .snap_valid           (snap_valid),
     .snapshot             (snapshot)
   );
 

@@ -18,6 +18,7 @@ module msdd_counters
   // SNAPSHOT HANDSHAKE
   input  logic                                snap_req,        // fab_clk
   output logic                                snap_ack,
+  output logic                                snap_valid,
   output logic [COUNTERS-1:0][COUNT_BITS-1:0] snapshot
 );
 
@@ -50,9 +51,11 @@ module msdd_counters
   end
 
   // SNAPSHOT REQUEST
-  logic snap_req_sync;
-  logic snap_req_seen;
-  logic snap_rise;
+  logic       snap_req_sync;
+  logic [1:0] settle;          // synchronizer filled since reset
+  logic       snap_req_known;
+  logic       snap_req_seen;
+  logic       snap_rise;
 
   msdd_sync u_sync_snap_req (
     .clk   (clk),
@@ -63,8 +66,21 @@ module msdd_counters
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_req_seen <= 1'b0;
+      settle <= '0;
     end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign snap_req_known = settle[1];
+
+  // A request that is already high when the core leaves reset is answered
+  // without a copy. The fab_clk side may have seen the acknowledge from before
+  // the reset and be sampling the snapshot registers again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_req_seen <= 1'b1;
+    end else if (snap_req_known) begin
       snap_req_seen <= snap_req_sync;
     end
   end
@@ -72,6 +88,9 @@ module msdd_counters
   assign snap_rise = snap_req_sync && !snap_req_seen;
 
   // SNAPSHOT REGISTERS
+  // The snapshot registers have no reset, so that they change only inside a
+  // handshake. A core reset clears snap_valid instead, and the fab_clk side
+  // reads 0 once it has synchronized that.
   logic snapshot_clk;
 
   msdd_clock_gate u_gate_snapshot (
@@ -81,21 +100,23 @@ module msdd_counters
     .gated_clk   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= count;
+      snap_valid <= 1'b0;
+    end else if (snap_rise) begin
+      snap_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_ack <= 1'b0;
-    end else if (snap_rise) begin
-      snap_ack <= 1'b1;
-    end else if (!snap_req_sync) begin
-      snap_ack <= 1'b0;
+    end else begin
+      snap_ack <= snap_req_sync;
     end
   end
 

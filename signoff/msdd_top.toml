@@ -72,8 +72,8 @@ reason = "every access is a word access at ahb_haddr[11:2], a transfer is taken 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb_regs.req", "u_control.u_ahb_regs.snap_req", "u_control.u_cfg_seq.ack", "u_control.u_cfg_seq.reload", "u_control.u_counters.snap_ack"]
-reason = "commit and snapshot handshakes between fab_clk and core_clk, each through a two-stage synchronizer"
+from = ["u_control.u_ahb_regs.req", "u_control.u_ahb_regs.snap_req", "u_control.u_cfg_seq.ack", "u_control.u_cfg_seq.reload", "u_control.u_counters.snap_ack", "u_control.u_counters.snap_valid"]
+reason = "commit and snapshot handshakes between fab_clk and core_clk, and the flag that a snapshot exists since the core reset, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -92,4 +92,4 @@ reason = "the committed set is still while the commit request is high, and cfg_d
 scheme = "qualified"
 from = ["u_control.u_counters.snapshot"]
 to = ["u_control.u_ahb_regs.count_hold"]
-reason = "the snapshot registers change only between snap_req and the synchronized acknowledge, and count_hold is not loaded in that time"
+reason = "the snapshot registers have no reset and are loaded only on a rise of snap_req that the core sees after its reset has ended, before it raises snap_ack; count_hold is loaded only while snap_req is low or the synchronized snap_ack is high"
