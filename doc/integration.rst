@@ -861,8 +861,9 @@ may be applied alone.
 - ``fab_rst_n`` is the fabric's HRESETn and must be released synchronously to
   ``fab_clk``, since the ``fab_clk`` logic uses it directly. No AHB transfer is
   taken while it is low, and one in the first cycle after it rises is taken.
-  A fabric reset alone returns the AHB registers and the committed set to 0
-  and leaves the core scanning with its configuration.
+  A fabric reset alone returns every AHB register except the counters, which
+  keep the last snapshot, and the committed set to 0, and leaves the core
+  scanning with its configuration.
 - In ``test_mode`` the synchronizer is bypassed, so ``core_rst_n`` acts
   directly.
 

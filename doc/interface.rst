@@ -115,7 +115,8 @@ Channelizer port
 
 A transfer happens at the end of a cycle in which ``ch_valid`` and ``ch_ready``
 are both high. ``ch_ready`` does not depend on ``ch_valid`` in the same cycle. The
-channelizer may hold ``ch_valid`` low between any two symbols. A burst is the
+channelizer may hold ``ch_valid`` low between any two symbols. It may also
+lower ``ch_valid`` or change the symbol while it is not taken. A burst is the
 symbols from one with ``ch_start`` to the next with ``ch_end``, at most 1,024 of
 them. The outcome of every error case (a ``start`` inside an open burst, a symbol
 with no open burst, a 1,024th symbol without ``end``) is given in the specification under
@@ -144,8 +145,8 @@ Header beat (``fec_header = 1``):
    * - 7:0
      - channel tag
    * - 15:8
-     - burst sequence number, the count of bursts stored since the core reset,
-       modulo 256
+     - burst sequence number, as the specification gives it under Fill writer
+       (0 for the first burst after a core reset)
    * - 26:16
      - length in symbols, 1 to 1,024
    * - 31:27
@@ -181,7 +182,8 @@ taken as a 32-bit word access at ``ahb_haddr[11:2]``; ``ahb_hsize``,
 ``ahb_hburst`` and ``ahb_hprot`` are not used. Writes take effect at the end of
 the data phase. A read returns, in its data phase, the register as it stands
 after every earlier write, including a write whose data phase is the read's
-address phase. Unmapped addresses read as 0 and ignore writes. While
+address phase. Unmapped addresses, and bits that the map does not list, read
+as 0 and ignore writes. While
 ``fab_rst_n`` is low no transfer is taken.
 
 Register map
@@ -225,36 +227,45 @@ Register map
    * - ``0x110``
      - ``RX_BURSTS``
      - R
-     - 0
+     - 0 (core reset)
      - 15:0 bursts given a bank, counted in the cycle in which the ``start``
        symbol is handled
    * - ``0x114``
      - ``TX_BURSTS``
      - R
-     - 0
+     - 0 (core reset)
      - 15:0 header beats transferred at the FEC port
    * - ``0x118``
      - ``NO_WINNER``
      - R
-     - 0
+     - 0 (core reset)
      - 15:0 bursts discarded after their scan because no hypothesis was enabled
    * - ``0x11C``
      - ``PROTOCOL_ERRORS``
      - R
-     - 0
+     - 0 (core reset)
      - 15:0 protocol errors at the channelizer port
    * - ``0x120``
      - ``DROPPED_BURSTS``
      - R
-     - 0
+     - 0 (core reset)
      - 15:0 bursts dropped because no bank was free
 
 Read data are driven in the data phase from the registers as they stand in
-that cycle, after the edge that begins it. Write-only registers read as 0. A read
-whose address or data phase falls in a fabric reset returns 0. Counters are 16 bits, wrap, and read through their
-snapshot: the values are those of the last snapshot, and 0 after a core reset.
-``COMMIT_BUSY`` is high from a commit (or a reload request from the core) until
-the handshake has finished. ``SNAPSHOT_BUSY`` likewise for a snapshot.
+that cycle, after the edge that begins it, except the counters' (below).
+Write-only registers read as 0. A read
+whose address or data phase falls in a fabric reset returns 0.
+
+Counters are 16 bits and wrap. A counter read returns its snapshot register as
+it stands at the end of the read's address phase: the values of the last
+snapshot, or 0 when no snapshot has been taken since the last core reset. A
+counter read whose address phase falls while ``SNAPSHOT_BUSY`` is high returns
+0 or the new snapshot, and one whose address phase is one of the first two
+cycles after a fabric reset returns 0.
+
+``COMMIT_BUSY`` is ``req`` or the synchronized ``ack``, so it rises with a
+commit or with the fabric side's answer to a reload request. ``SNAPSHOT_BUSY``
+is ``snap_req`` or the synchronized ``snap_ack``.
 
 Requests that meet
 ------------------
@@ -279,6 +290,17 @@ Requests that meet
        then keeps its previous configuration
    * - core reset during a commit
      - the core applies the committed set once it is out of reset
+   * - counter read and a core reset, asserted in ``fab_clk`` cycle ``r``
+       (the cycle whose ending edge is the first after ``core_rst_n`` falls)
+     - a read whose address phase is cycle ``r - 1``, ``r`` or ``r + 1`` (the
+       reset falls in its data phase, its address phase or the cycle before)
+       returns the last snapshot; one in ``r + 2`` returns the last snapshot
+       or 0; one in ``r + 3`` or later returns 0 until the next snapshot
+   * - core reset during a snapshot handshake, or a snapshot written while
+       the core is in reset
+     - the handshake completes once the core is out of reset, and the
+       counters then read 0; a request still high when the core leaves reset
+       is acknowledged without a copy
    * - channelizer symbol and a bank freed in the same cycle
      - a ``start`` handled in the next cycle may take that bank
    * - scan slot turn and a commit request

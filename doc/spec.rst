@@ -389,7 +389,8 @@ symbol accepted at the end of cycle ``k``:
    * - ``start``, no burst open
      - A new burst opens in the lowest-numbered bank that is free at the start
        of cycle ``k + 1``. Its tag is ``ch_tag`` of this symbol and its sequence
-       number is the count of bursts stored since the core reset, modulo 256.
+       number is the count of bursts stored before it since the core reset,
+       modulo 256, so 0 for the first.
    * - no ``start``, burst open
      - The symbol is appended.
    * - ``start``, burst open
@@ -397,7 +398,9 @@ symbol accepted at the end of cycle ``k``:
        new burst opens with this symbol as above. If no bank is free, the new
        burst is dropped: this symbol and the following ones are accepted and
        discarded up to and including the next symbol with ``end`` (or up to the
-       next ``start``), and the dropped-burst counter counts it.
+       next ``start``, which is handled as a start even if it also carries
+       ``end``), and the dropped-burst counter counts it. A dropped start that
+       carries ``end`` is the whole dropped burst.
    * - no ``start``, no burst open
      - Protocol error. The symbol is accepted and discarded.
    * - ``end``
@@ -406,7 +409,8 @@ symbol accepted at the end of cycle ``k``:
    * - 1,024th symbol without ``end``
      - Protocol error, counted at this symbol. The burst closes with this
        symbol, and the symbols that follow are discarded up to and including the
-       next ``end`` (or up to the next ``start``).
+       next ``end`` (or up to the next ``start``, which is handled as a start
+       even if it also carries ``end``).
 
 A burst that closes on the symbol accepted at the end of cycle ``k`` joins the
 scan queue at the end of cycle ``k + 1``. A burst that closes on a ``start``
@@ -593,11 +597,20 @@ Counter snapshots
 Counters live in the ``core_clk`` domain. A write to ``SNAPSHOT`` raises the
 request ``snap_req``, unless a snapshot handshake is busy. On its rising edge the
 core copies every counter, as it stands at the start of the cycle in which the
-rising edge is seen, into snapshot registers and raises ``snap_ack``; the
-``fab_clk`` side then lowers ``snap_req``, and the core lowers ``snap_ack``. The
-snapshot registers are read over AHB, and they hold still whenever
-``SNAPSHOT_BUSY`` is low, except that a core reset clears them. A read of a counter while it is high returns an
-undefined value.
+rising edge is seen, into snapshot registers, sets the flag ``snap_valid`` and
+raises ``snap_ack``. The ``fab_clk`` side then lowers ``snap_req``, and the core
+lowers ``snap_ack``.
+
+The snapshot registers have no reset and are loaded only at that rising edge,
+so they change only while ``snap_req`` is high and the synchronized ``snap_ack``
+is low. A counter read samples its snapshot register at the end of its address
+phase, and only outside that window. A core reset clears ``snap_valid`` and
+leaves the snapshot registers alone. The ``fab_clk`` side synchronizes
+``snap_valid``, and a counter read that samples it low returns 0. A request
+that is already high when the core leaves reset is acknowledged without a copy,
+because the ``fab_clk`` side may already hold the acknowledge from before the
+reset, so that snapshot reads 0. The interface notes give what each counter
+read returns.
 
 Resets
 ======
@@ -615,7 +628,9 @@ A core reset alone:
 - loses every burst in flight and frees every bank;
 - drops ``ch_ready`` and ``fec_valid`` to 0 for the whole reset, so neither port
   accepts or offers a transfer;
-- clears the counters, the snapshot registers and the sequence number;
+- clears the counters, ``snap_valid`` and the sequence number. The snapshot
+  registers keep their values, and counter reads return 0 until the next
+  snapshot once ``snap_valid`` has crossed;
 - clears the active configuration and raises ``reload``, so the committed set is
   applied again before the first scan. ``ack`` and ``snap_ack`` go low;
 - leaves the ``fab_clk`` registers and the committed set unchanged. A handshake
@@ -626,8 +641,10 @@ the fabric, and the ``fab_clk`` logic uses it directly with recovery and removal
 timed. An AHB transfer in the first cycle after it rises is accepted. While it is
 low the slave accepts no transfer. A fabric reset alone:
 
-- returns every AHB register and the committed set to its reset value, and lowers
-  ``req`` and ``snap_req``;
+- returns every AHB register except the counters, which keep the last
+  snapshot, and the committed set to its reset value, and lowers ``req`` and
+  ``snap_req``. The synchronized ``snap_valid`` restarts at 0, so counter reads
+  return 0 for two cycles after the reset;
 - does not touch the core. The core keeps its active configuration and goes on
   scanning. A commit whose falling request the core sees in hold, copy or check
   is abandoned, and the core keeps its previous set. If the core sees it fall only
@@ -656,11 +673,11 @@ Clocks, modes and test
      - AHB slave, registers, committed set
 
 Crossings are only these: ``req`` and ``snap_req`` through two-stage
-synchronizers into ``core_clk``; ``ack``, ``snap_ack`` and the core's ``reload``
-request through two-stage synchronizers into ``fab_clk``; the committed set,
-read by the core's copy only while the synchronized ``req`` holds it still; and
-the snapshot registers, read by the AHB only while the synchronized
-``snap_ack`` holds them still.
+synchronizers into ``core_clk``; ``ack``, ``snap_ack``, ``snap_valid`` and the core's
+``reload`` request through two-stage synchronizers into ``fab_clk``; the committed set, read by
+the core's copy only while the synchronized ``req`` holds it still; and the
+snapshot registers, loaded only between the rise of ``snap_req`` and the
+synchronized ``snap_ack`` and read by the AHB only outside that window.
 
 The modes are ``func`` and ``shift``. ``test_mode`` and ``scan_en`` are 0 in
 ``func`` and 1 in ``shift``, where both clocks run at 40 ns. In ``shift`` the reset
