@@ -851,10 +851,14 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are active low and independent, and either
 may be applied alone.
 
-- ``core_rst_n`` may be asserted at any time. Its release goes through a
-  two-stage synchronizer in the top, so the core leaves reset at the second
-  rising edge of ``core_clk`` after the pin rises, and the six tiles take the
-  same synchronized reset. ``ch_ready`` and ``fec_valid`` are low throughout
+- ``core_rst_n`` may be asserted at any time. A low pulse of at least 1 ns
+  gives a whole core reset: outside ``test_mode`` the pin acts only through
+  the two flip-flops of the reset synchronizer, whose minimum reset pulse width at the slow corner is
+  0.85 ns with the 0.5 ns of input slew that the Liberty views allow, and
+  they hold the core in reset until the second edge after release. Its
+  release goes through that synchronizer, so the core leaves reset at the
+  second rising edge of ``core_clk`` after the pin rises, and the six tiles
+  take the same synchronized reset. ``ch_ready`` and ``fec_valid`` are low throughout
   the reset, and ``ch_ready`` can first be high in the second cycle out of
   reset. A core reset alone loses every burst in flight, clears the counters
   and reloads the committed configuration before the first scan.
