@@ -65,7 +65,8 @@
       "+test=fullscale",
       "+test=commit",
       "+test=no_winner",
-      "+test=short_bursts"
+      "+test=short_bursts",
+      "+test=counter_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -30,6 +30,7 @@ REPROCESS_TO_FIFO = 13          # beat issued in I is written into FIFO storage 
 CONFIG_WORDS = HYPS + TILES     # copy state: frequencies, then one enable word per tile
 CHECK_CYCLES = 3
 CORE_RESET_RELEASE = 2          # core edges after core_rst_n rises until the logic leaves reset
+SYNC_STAGES = 2
 
 # CLOCKS AND PORTS, in ps
 INPUT_DELAY = 1000
@@ -43,6 +44,9 @@ DROP_ENDS_ON_OWN_END = True
 
 # Counter indices, in register order
 RX_BURSTS, TX_BURSTS, NO_WINNER, PROTOCOL_ERRORS, DROPPED_BURSTS = range(5)
+
+# A synchronizer stage that sampled its input as it changed, and may hold either value
+EITHER = "either"
 
 # Sequencer states
 IDLE, HOLD, COPY, CHECK, APPLY, ACK = range(6)
@@ -100,6 +104,10 @@ class ReprocessSlot:
         self.next_symbol = 0
 
 
+def is_counter(address):
+    return 0x110 <= address & 0xFFC <= 0x120
+
+
 def header_data(burst):
     return (burst.tag
             | burst.seq << 8
@@ -116,6 +124,7 @@ class Core:
     """core_clk domain: burst buffer, feeder, selector, reprocessor, core side of control."""
 
     def __init__(self):
+        self.snapshot = [0] * 5      # no reset
         self.reset()
 
     def reset(self):
@@ -145,7 +154,7 @@ class Core:
 
         # counters
         self.counters = [0] * 5
-        self.snapshot = [0] * 5
+        self.snap_valid = 0
 
         # configuration
         self.configured = False
@@ -161,7 +170,8 @@ class Core:
         self.req_prev = 0
         self.snap_ack = 0
         self.snap_req_sync = [0, 0]
-        self.snap_req_prev = 0
+        self.snap_req_seen = 1
+        self.settled = 0
 
     # FILL WRITER
 
@@ -397,13 +407,16 @@ class Core:
         self.req_prev = req
 
         # counter snapshot
+        # A request already high at the first edge out of reset is acknowledged without a copy, so the
+        # request is taken as seen until the synchronizer has filled.
         snap_req = self.snap_req_sync[1]
-        if snap_req and not self.snap_req_prev:
+        if snap_req and not self.snap_req_seen:
             self.snapshot = self.counters[:]
-            self.snap_ack = 1
-        elif self.snap_ack and not snap_req:
-            self.snap_ack = 0
-        self.snap_req_prev = snap_req
+            self.snap_valid = 1
+        self.snap_ack = snap_req
+        if self.settled == SYNC_STAGES:
+            self.snap_req_seen = snap_req
+        self.settled = min(self.settled + 1, SYNC_STAGES)
 
         # counters
         for index, count in enumerate(events):
@@ -435,6 +448,8 @@ class Fabric:
         self.ack_sync = [0, 0]
         self.reload_sync = [0, 0]
         self.snap_ack_sync = [0, 0]
+        self.snap_valid_sync = [0, 0]
+        self.snap_valid_dropped = False
         self.data_phase = None
 
     def commit_busy(self):
@@ -443,7 +458,7 @@ class Fabric:
     def snapshot_busy(self):
         return 1 if self.snap_req or self.snap_ack_sync[1] else 0
 
-    def read(self, address, core):
+    def read(self, address):
         address &= 0xFFC
         if address < 0x100:
             tile = address >> 4
@@ -455,11 +470,19 @@ class Fabric:
             return self.enable
         if address == 0x108:
             return self.commit_busy() | self.ignored << 1 | self.snapshot_busy() << 2
-        if 0x110 <= address <= 0x120:
-            if self.snapshot_busy():
-                return None
-            return core.snapshot[(address - 0x110) >> 2]
         return 0
+
+    def sample_counter(self, address, core):
+        """A counter read's value, taken at the end of its address phase."""
+        if self.snapshot_busy():
+            return None
+        valid = self.snap_valid_sync[1]
+        if not valid:
+            return 0
+        value = core.snapshot[((address & 0xFFC) - 0x110) >> 2]
+        if valid == EITHER and value:
+            return (value, 0)
+        return value
 
     def step(self, transfer, hwdata, core):
         """End of one fab cycle; returns (read taken, its data) for the data phase."""
@@ -467,12 +490,17 @@ class Fabric:
         rdata = None
         write = None
         if self.data_phase is not None:
-            is_write, address = self.data_phase
+            is_write, address, sample = self.data_phase
             if is_write:
                 write = (address & 0xFFC, hwdata)
             else:
                 read = True
-                rdata = self.read(address, core)
+                rdata = sample if is_counter(address) else self.read(address)
+
+        # counter read, sampled before this edge moves the handshake
+        sample = None
+        if transfer is not None and not transfer[1] and is_counter(transfer[2]):
+            sample = self.sample_counter(transfer[2], core)
 
         busy = self.commit_busy()
         commit = False
@@ -517,10 +545,13 @@ class Fabric:
         self.ack_sync = [core.ack, self.ack_sync[0]]
         self.reload_sync = [core.reload, self.reload_sync[0]]
         self.snap_ack_sync = [core.snap_ack, self.snap_ack_sync[0]]
+        valid = EITHER if self.snap_valid_dropped else core.snap_valid
+        self.snap_valid_sync = [valid, self.snap_valid_sync[0]]
+        self.snap_valid_dropped = False
 
         # address phase
         if transfer is not None:
-            self.data_phase = (transfer[1], transfer[2] & 0xFFF)
+            self.data_phase = (transfer[1], transfer[2] & 0xFFF, sample)
         else:
             self.data_phase = None
         return read, rdata
@@ -572,6 +603,9 @@ def simulate(case):
 
     for _, kind, index in events:
         if kind == 2:
+            # The first fab edge after the reset falls may still take snap_valid as high.
+            if core.snap_valid:
+                fabric.snap_valid_dropped = True
             core.reset()
             continue
         if kind == 3:

@@ -97,7 +97,7 @@ module msdd_tb;
   logic [47:0] fab_table [0:MAX_FAB_CYCLES-1];    // fab_rst_n, transfer, write, address, write data
   logic [43:0] symbol_table [0:MAX_SYMBOLS-1];    // gap, start, end, tag, i, q
   logic [83:0] beat_table [0:MAX_BEATS-1];        // cycle, header, slot, data
-  logic [59:0] read_table [0:MAX_READS-1];        // data phase, checked, read data
+  logic [59:0] read_table [0:MAX_READS-1];        // data phase, 0 also taken, checked, read data
 
   string test_name = "";
   string prefix = "";
@@ -397,8 +397,9 @@ module msdd_tb;
           expected_read = read_table[read_index];
           if (int'(expected_read[59:36]) != cycle)
             mismatch($sformatf("fab cycle %0d: read data phase, expected in fab cycle %0d", cycle, int'(expected_read[59:36])));
-          else if (expected_read[32] && ahb_hrdata !== expected_read[31:0])
-            mismatch($sformatf("fab cycle %0d: read data %h, expected %h", cycle, ahb_hrdata, expected_read[31:0]));
+          else if (expected_read[32] && ahb_hrdata !== expected_read[31:0] && !(expected_read[33] && ahb_hrdata === '0))
+            mismatch($sformatf("fab cycle %0d: read data %h, expected %h%s", cycle, ahb_hrdata, expected_read[31:0],
+                               expected_read[33] ? " or 0" : ""));
           read_index++;
         end
       end

@@ -842,6 +842,209 @@ def short_bursts():
     return case, "drain"
 
 
+def fall_phase(core_cycle):
+    """Fab cycle in which core_rst_n falls when it is low from core_cycle on, and the time into that cycle in ps."""
+    return divmod(core_edge(core_cycle) + msdd_model.INPUT_DELAY - FAB_FIRST_EDGE, FAB_PERIOD)
+
+
+def release_cycle(last):
+    """First fab cycle that starts after the core leaves a reset whose last low cycle is last."""
+    leave = core_edge(last + 1 + msdd_model.CORE_RESET_RELEASE)
+    return (leave - FAB_FIRST_EDGE) // FAB_PERIOD + 1
+
+
+def counter_reset():
+    case = Case("counter_reset", 11)
+    rng = case.rng
+    frequencies = grid()
+    carrier = frequencies[9] + 30
+    case.setup(frequencies, 0)
+    case.decoder(MAX_CORE_CYCLES, 0.9)
+
+    def strays(count, at):
+        for index in range(count):
+            case.symbol(rng.randint(-90, 90), rng.randint(-90, 90), tag=rng.randrange(256),
+                        at=at if index == 0 else None, gap=0 if index == 0 else 1)
+
+    def singles(count):
+        for _ in range(count):
+            i, q = dqpsk(rng, 1, carrier)[0]
+            case.symbol(i, q, start=True, end=True, tag=rng.randrange(256), gap=2)
+
+    def snapshot_reads(m):
+        """Snapshot and a read of every counter after it; returns the reads' address phases and the next cycle."""
+        after = case.counters(m, why="snapshot before a core reset")
+        return list(zip(COUNTERS, range(m + 14, m + 19))), after
+
+    # Every counter above 0 before the first core reset: bursts with no lane enabled, then with every lane
+    # enabled, and a run of starts until bursts are dropped
+    for tag in range(4):
+        case.burst(dqpsk(rng, 8, carrier), tag, at=TRAFFIC if tag == 0 else None, gap=6)
+    strays(2, case.next_offer + 4)
+    enable = fab_cycle_at(case.resync() + 200)
+    case.write(enable, ENABLE, ALL_LANES)
+    case.commit(enable + 1)
+    case.read(enable + 60, STATUS, 0, "every lane enabled")
+    traffic = core_cycle_at(enable + 60) + 20
+    case.burst(dqpsk(rng, 24, carrier), 0x10, at=traffic)
+    singles(3)
+    for index in range(24):
+        case.symbol(rng.randint(-90, 90), rng.randint(-90, 90), start=True, tag=0x80 | index, gap=0)
+    case.burst(dqpsk(rng, 6, carrier), 0x11, gap=2)
+    snapshot, m = snapshot_reads(fab_cycle_at(case.resync() + 400))
+    first_snapshot = snapshot
+
+    # A core reset falling at every phase of the fab_clk period, each in a run of counter reads from three cycles
+    # before it to six after it. core_clk and fab_clk are incommensurate, so the core cycle in which the reset
+    # is asserted sets the phase.
+    positions = 40
+    rounds = []
+    for index in range(positions):
+        target = (2 * index + 1) * FAB_PERIOD // (2 * positions)
+        first = core_cycle_at(m + 3) + 1
+        reset = min(range(first, first + 96), key=lambda c: abs(fall_phase(c)[1] - target))
+        fall, phase = fall_phase(reset)
+        last = reset + index % 4
+        reads = []
+        for a in range(fall - 3, fall + 7):
+            address = COUNTERS[(a + index) % len(COUNTERS)]
+            case.read(a, address)
+            reads.append((a, address))
+        case.core_reset.append([reset, last])
+        rounds.append({"snapshot": snapshot, "fall": fall, "phase": phase, "reads": reads,
+                       "release": release_cycle(last)})
+
+        # Counts since the reset, new in every round, and their snapshot
+        resume = last + 1 + msdd_model.CORE_RESET_RELEASE + 4
+        strays(1 + index % 5, resume)
+        singles(1 + index * 3 % 4)
+        snapshot, m = snapshot_reads(max(fall + 8, fab_cycle_at(resume + 40)))
+
+    # A snapshot written while the core is in reset, with a symbol offered through the reset so that it
+    # counts at once. The request is still high when the core leaves reset, so it is acknowledged without a copy.
+    reset = core_cycle_at(m + 4)
+    last = reset + 47
+    case.core_reset.append([reset, last])
+    strays(3, reset - 2)
+    inside = fall_phase(reset)[0] + 4
+    case.write(inside, SNAPSHOT, 1)
+    case.read(inside + 1, STATUS, lambda v: v is not None and v & SNAPSHOT_BUSY, "snapshot busy in the core reset")
+    case.read(inside + 2, RX_BURSTS)
+    released = release_cycle(last)
+    case.read(released, PROTOCOL_ERRORS)
+    case.read(released + 1, STATUS)
+    case.read(released + 14, STATUS, lambda v: v is not None and not v & SNAPSHOT_BUSY,
+              "snapshot written in the core reset acknowledged")
+    m = released + 15
+    for address in COUNTERS:
+        m = case.read(m, address, 0, "snapshot written in the core reset reads 0")
+    resume = max(core_cycle_at(m) + 4, case.resync())
+    strays(2, resume)
+    singles(2)
+    snapshot, m = snapshot_reads(fab_cycle_at(resume + 40))
+    in_reset_snapshot = snapshot
+
+    # Snapshots whose handshake a core reset cuts, at every core cycle from the request to the end of the
+    # handshake, each after a snapshot of new counts
+    for offset in range(16):
+        case.write(m, SNAPSHOT, 1)
+        reset = core_cycle_at(m + 2) + 1 + offset      # snap_req is high from fab cycle m + 2 on
+        last = reset + offset % 3
+        case.core_reset.append([reset, last])
+        released = release_cycle(last)
+        m = max(m, fall_phase(reset)[0] + 1)
+        for a in range(m, released + 14):
+            case.read(a, STATUS)
+        m = released + 14
+        for address in COUNTERS:
+            m = case.read(m, address, 0, "counters after a snapshot cut by a core reset")
+        resume = last + 1 + msdd_model.CORE_RESET_RELEASE + 4
+        strays(1 + offset % 3, resume)
+        singles(1)
+        snapshot, m = snapshot_reads(max(m + 2, fab_cycle_at(resume + 40)))
+
+    # A snapshot in the first fab cycle after the core leaves reset, and one in the cycle before it
+    for early in (0, 1):
+        reset = core_cycle_at(m + 4)
+        last = reset + 3
+        case.core_reset.append([reset, last])
+        strays(2, reset - 2)
+        released = release_cycle(last)
+        case.write(released - early, SNAPSHOT, 1)
+        case.read(released - early + 1, STATUS)
+        m = released + 14
+        for address in COUNTERS:
+            m = case.read(m, address)
+        resume = max(core_cycle_at(m) + 4, case.resync())
+        strays(3, resume)
+        singles(1)
+        snapshot, m = snapshot_reads(fab_cycle_at(resume + 40))
+
+    final_snapshot = snapshot
+
+    # A fabric reset keeps the snapshot, but the synchronized snap_valid starts again from 0
+    case.read(m + 2, RX_BURSTS, 0, "counter read whose data phase falls in a fabric reset")
+    case.fab_reset.append([m + 3, m + 4])
+    fab_reads = []
+    for a in range(m + 5, m + 10):
+        address = COUNTERS[(a - m) % 2 * 3]
+        case.read(a, address)
+        fab_reads.append((a, address))
+
+    def values(reads, found):
+        return {address: found.get(a + 1) for address, a in reads}
+
+    def snapshots_counted(result):
+        found = dict(result["ahb_reads"])
+        first = values(first_snapshot, found)
+        if not all(first.values()):
+            return False
+        for taken in [round_["snapshot"] for round_ in rounds[1:]] + [in_reset_snapshot, final_snapshot]:
+            counts = values(taken, found)
+            if not counts[RX_BURSTS] or not counts[PROTOCOL_ERRORS]:
+                return False
+        return True
+
+    def reads_by_reset_cycle(result):
+        found = dict(result["ahb_reads"])
+        for round_ in rounds:
+            last = values(round_["snapshot"], found)
+            for a, address in round_["reads"]:
+                value = found.get(a + 1)
+                if a <= round_["fall"] + 1:
+                    good = value == last[address]
+                elif a == round_["fall"] + 2:
+                    good = value == ((last[address], 0) if last[address] else 0)
+                else:
+                    good = value == 0
+                if not good:
+                    return False
+        return True
+
+    def phases_cover(result):
+        phases = sorted(round_["phase"] for round_ in rounds)
+        gaps = [b - a for a, b in zip(phases, phases[1:])] + [phases[0] + FAB_PERIOD - phases[-1]]
+        return max(gaps) <= 2 * FAB_PERIOD // positions
+
+    def after_fab_reset(result):
+        found = dict(result["ahb_reads"])
+        last = values(final_snapshot, found)
+        expected = [0, 0] + [last[address] for _, address in fab_reads[2:]]
+        return [found.get(a + 1) for a, _ in fab_reads] == expected and all(expected[2:])
+
+    def first_cycle_read(result):
+        return all(round_["fall"] + 6 >= round_["release"] for round_ in rounds)
+
+    case.check("every snapshot before a core reset has counts above 0", snapshots_counted)
+    case.check("counter reads give the last snapshot up to r + 1, either it or 0 in r + 2, and 0 from r + 3",
+               reads_by_reset_cycle)
+    case.check(f"the resets fall at phases no more than {2 * FAB_PERIOD // positions} ps apart", phases_cover)
+    case.check("each run of reads reaches the first fab cycle after the core reset", first_cycle_read)
+    case.check("counter reads give 0 in the first two cycles after a fabric reset and the snapshot from the third",
+               after_fab_reset)
+    return case, "drain"
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -853,6 +1056,7 @@ RUNS = {
     "commit": commit,
     "no_winner": no_winner,
     "short_bursts": short_bursts,
+    "counter_reset": counter_reset,
 }
 
 
@@ -954,7 +1158,14 @@ def write_files(case, result):
     rows = [f"{cycle:06x}{int(header) << 2 | slot:x}{data:014x}" for cycle, header, slot, data in beats]
     write_hex(CASES / f"{name}.beats.hex", "per beat: core cycle, header and slot (one digit), data", rows)
 
-    rows = [f"{cycle:06x}{int(data is not None):x}{data or 0:08x}" for cycle, data in reads]
+    # A read that may return either its value or 0 carries a second flag.
+    rows = []
+    for cycle, data in reads:
+        flags = int(data is not None)
+        if isinstance(data, (list, tuple)):
+            flags |= 2
+            data = data[0]
+        rows.append(f"{cycle:06x}{flags:x}{data or 0:08x}")
     write_hex(CASES / f"{name}.reads.hex", "per read: fab cycle of its data phase, checked, read data", rows)
 
 
