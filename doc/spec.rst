@@ -602,9 +602,12 @@ raises ``snap_ack``. The ``fab_clk`` side then lowers ``snap_req``, and the core
 lowers ``snap_ack``.
 
 The snapshot registers have no reset and are loaded only at that rising edge,
-so they change only while ``snap_req`` is high and the synchronized ``snap_ack``
-is low. A counter read samples its snapshot register at the end of its address
-phase, and only outside that window. A core reset clears ``snap_valid`` and
+which the core sees within four core cycles of the rise of ``snap_req``. So
+they change only while ``snap_req`` is high and the synchronized ``snap_ack``
+is low, or after a fabric reset that lowers ``snap_req`` in those four cycles,
+while the synchronized ``snap_valid`` restarts from 0. A counter read samples
+its snapshot register at the end of its address phase, and only outside those
+times. A core reset clears ``snap_valid`` and
 leaves the snapshot registers alone. The ``fab_clk`` side synchronizes
 ``snap_valid``, and a counter read that samples it low returns 0. A request
 that is already high when the core leaves reset is acknowledged without a copy,

@@ -35,8 +35,7 @@ CORE_CYCLES = 600
 # Every output of msdd_top, with its clock and the condition under which it
 # must be known, checked in every cycle of that clock from the first edge
 # after both resets are asserted. The interface defines fec_data only for a
-# beat on offer and ahb_hrdata only in a read's data phase, and a counter read
-# while SNAPSHOT_BUSY is high returns an undefined value.
+# beat on offer and ahb_hrdata only in a read's data phase.
 KNOWN_WHEN = {
     "ch_ready": ("core", "1'b1"),
     "fec_valid": ("core", "1'b1"),
@@ -45,7 +44,7 @@ KNOWN_WHEN = {
     "fec_data": ("core", "fec_valid === 1'b1"),
     "ahb_hreadyout": ("fab", "1'b1"),
     "ahb_hresp": ("fab", "1'b1"),
-    "ahb_hrdata": ("fab", "data_read && !(counter_read && snapshot_taken)"),
+    "ahb_hrdata": ("fab", "data_read"),
 }
 NOT_CHECKED = {
     "scan_out": "scan chain output, not used in func mode",

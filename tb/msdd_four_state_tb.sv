@@ -15,11 +15,6 @@ module msdd_four_state_tb;
   localparam real INPUT_DELAY_NS = 1.0;
   localparam real SAMPLE_LEAD_NS = 0.5;
 
-  // REGISTERS
-  localparam logic [11:0] SNAPSHOT = 12'h10C;
-  localparam logic [11:0] FIRST_COUNTER = 12'h110;
-  localparam logic [11:0] LAST_COUNTER = 12'h120;
-
   // DUT PORTS
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b1;
@@ -259,15 +254,11 @@ module msdd_four_state_tb;
     logic [47:0] row;
     bit          data_read;
     bit          data_write;
-    bit          counter_read;
-    bit          snapshot_taken;
     logic [31:0] data_word;
 
     wait (loaded);
     data_read = 1'b0;
     data_write = 1'b0;
-    counter_read = 1'b0;
-    snapshot_taken = 1'b0;
     data_word = '0;
 
     #(INPUT_DELAY_NS);
@@ -301,10 +292,7 @@ module msdd_four_state_tb;
 
       #(FAB_PERIOD_NS - INPUT_DELAY_NS - SAMPLE_LEAD_NS);
 
-      // Outputs of fab_clk. data_read marks the data phase of a read, and
-      // counter_read one that reads a counter. The bench cannot see
-      // SNAPSHOT_BUSY, so snapshot_taken stays set from the first write to
-      // SNAPSHOT on.
+      // Outputs of fab_clk. data_read marks the data phase of a read.
       `include "four_state_fab.svh"
       if (data_read)
         reads++;
@@ -312,9 +300,6 @@ module msdd_four_state_tb;
 
       data_write = row[45] && row[44];
       data_read = row[45] && !row[44];
-      counter_read = row[43:32] >= FIRST_COUNTER && row[43:32] <= LAST_COUNTER;
-      if (row[45] && row[44] && row[43:32] == SNAPSHOT)
-        snapshot_taken = 1'b1;
       data_word = row[31:0];
 
       @(posedge fab_clk);
