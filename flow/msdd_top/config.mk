@@ -61,13 +61,7 @@ export PIN_LAYERS = Metal2 Metal4
 # the top 6 ns for the metric wires.
 export WEST_MODULES = u_fill
 export MIDDLE_MODULES = u_fill/g_record
-# The counters sit with the selector, beside the AHB slave that reads their
-# 80 snapshot bits, and only the five event pulses come from afar. Left to
-# the middle, they followed the fill writer's events to the west end, and
-# the snapshot, address and read data wires to and from the slave crowded
-# the spine channel at SRAM 3's corner: the route stage's global route
-# overflowed there, 24 over (r36a).
-export SELECTOR_MODULES = u_selector u_control/u_counters
+export SELECTOR_MODULES = u_selector
 # u_reproc/u_lane_gate clocks the lane's input registers (lane_i, lane_q
 # and lane_freq), which placement puts in the middle. It stands at the
 # decoder end until the tree builder moves it to the centre of its
