@@ -877,15 +877,10 @@ Margins. Channels between tiles are 29.76 um (the 30 um limit snapped down to
 the site), the spine channels 45.36 um and the pin strip 30.24 um (snapped up to
 the row height). SRAMs keep a 10 um halo and 40 um between the two of a row.
 The spine is cut into four regions sized to the same density, which hold the
-fill writer (west), the feeder, the AHB slave, the commit sequencer and the
-reprocessor's control (middle, with banks 0 to 3), the selector and the
-counters (a strip at the middle's east end, 226.08 um wide) and the
-reprocessor's lane and FIFO (east, with banks 4 to 7) during global
-placement. The counters sit beside the AHB slave that reads their 80
-snapshot bits, and only their five event pulses are long. Left to the
-middle, they followed the fill writer's events to the west end, and the
-snapshot, address and read data wires overflowed the spine channel at
-SRAM 3's corner at global route (r36a). The selector has its own strip so that the lane metrics
+fill writer (west), the feeder, control and reprocessor's control (middle,
+with banks 0 to 3), the selector (a strip at the middle's east end, 188.64 um
+wide) and the reprocessor's lane and FIFO (east, with banks 4 to 7) during
+global placement. The selector has its own strip so that the lane metrics
 of all six tiles are compared in one place. With its capture registers at the
 tiles' pins, the comparison of a western tile's lanes ran between the pins
 and the stage registers four times across an SRAM of the first cluster,
