@@ -633,3 +633,27 @@ reach.
      - 0
      - 831,917
      - `r34 <r34_sram_clock_diodes.rst>`_
+   * - r36a
+     - ``63bf11f``
+     - tile, top
+     - the top's route stage, first global route: stopped on overflow (the
+       counter snapshot without reset); tile equal to r34's
+     - +0.278 (root stage)
+     - 0
+     - +0.098 (root stage)
+     - 24, at the spine channel under SRAM 3
+     - -
+     - -
+     - `r36 <r36_snapshot_crossing.rst>`_
+   * - r36b
+     - ``0c246b4`` (top from the floorplan)
+     - top
+     - the route stage, first global route: stopped on overflow (counters
+       in the selector's strip; taken back)
+     - +0.309 (root stage)
+     - 0
+     - +0.095 (root stage)
+     - 2,721, over the first cluster
+     - -
+     - -
+     - `r36 <r36_snapshot_crossing.rst>`_

@@ -1,0 +1,91 @@
+==============================================
+r36: the counter snapshot safe at a core reset
+==============================================
+
+A counter read loads ``count_hold`` (``fab_clk``) from a snapshot register
+(``core_clk``) at the end of its address phase. Up to release 1.4 a core
+reset cleared the snapshot registers asynchronously, so a reset that fell
+near that edge could leave each bit of ``count_hold`` old, cleared or
+metastable, and the read could return a value that no snapshot held (for
+example ``0x00F0`` from ``0x00FF``). RTL simulation clears the registers in
+zero time and showed only the two right values.
+
+``63bf11f`` removes the snapshot registers' reset. They are loaded only on a
+rise of ``snap_req`` that the core sees after its reset has ended, a
+request still high when the core leaves reset is acknowledged without a
+copy, and a core reset clears a new flag ``snap_valid`` instead, which the
+``fab_clk`` side synchronizes and without which a counter read returns 0.
+The commit, reload and snapshot acknowledges are the only other ``core_clk``
+registers that the ``fab_clk`` side reads, each through a two-stage
+synchronizer, so the snapshot was the only crossing with this fault.
+
+Function
+--------
+
+- The bench's new run ``counter_reset`` sweeps 40 core resets across the
+  ``fab_clk`` period through back-to-back counter reads and checks 400 reads
+  against the interface notes' row (last snapshot, or 0, by the cycle the
+  reset falls in). The RTL of release 1.4, patched into a copy, fails it
+  ("read data 00000000, expected 00000004"): it returns 0 where the last
+  snapshot is due.
+- The own check ``scripts/snapshot_crossing.py`` watches the snapshot
+  registers inside the design (Icarus) over 40 reset positions 0.5 ns apart
+  and 40 cut handshakes: 0 loads of ``count_hold`` in a cycle in which a
+  snapshot register changed, 0 changes outside the handshake. Its self-test
+  rejects the old reset (48 late loads, the first "a snapshot register
+  changed 19.900 ns before the edge") and the old copy of a stale request
+  (19 changes outside the handshake).
+- ``signoff run signoff/msdd_top.toml --only lock,design,bench,coverage,mutants``
+  at ``610a8bd``: 11 bench runs pass; coverage 99.5% of lines and 98.9% of
+  branches; mutants 28 of 30 and 19 of 20, none of the six drawn in the
+  counters and the AHB slave surviving.
+- CI from a clean checkout of ``8fa4bb2`` with an empty HOME: 16 passed,
+  0 failed, 670 s beside two flow runs.
+
+Weakness left: the rule that a stale request gets no copy cannot be seen
+at the ports, since the counters are still 0 at that time; only the
+white-box check rejects its removal.
+
+r36a: the route stage's global route overflows
+----------------------------------------------
+
+r36a ran ``make signoff`` at ``63bf11f`` from an empty build folder. The
+tile's ``final.odb`` equals r34's byte for byte (``9b5bb643``), as its RTL
+did not change. The top's placement read setup -0.178 ns after repair
+(r34: +0.061 ns) and its root stage +0.278 ns and hold +0.098 ns. The route
+stage's first global route stopped on overflow::
+
+  Total          1224098        476902           38.96%             2 /  2 / 24
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+All 24 gcells lie at x 864 to 921 um and y 560 to 655 um, where the spine
+channel under SRAM 3 meets the channel between ``u_tile3`` and
+``u_tile4`` (r32b overflowed at the same mouth). The nets are
+``met_value``, ``cfg_data`` and ``cfg_addr``, and the AHB slave's
+``data_addr`` and ``count_hold``; ``data_addr[9]`` crosses nine gcells of
+no capacity over SRAM 3's corner. An own probe on ``4_2_diodes.odb`` found
+the counters, their snapshot registers with 80 tie cells (the kit has no
+scan flip-flop without a reset pin, so each gets a ``sg13g2_tiehi``), and
+some of the slave's read multiplexer at the west end (x 20 to 170 um),
+beside the fill writer whose events they count, 800 um from the slave.
+
+r36b: the counters in the selector's strip
+------------------------------------------
+
+``0c246b4`` put ``u_control/u_counters`` in the selector's region, beside
+the slave. The cuts gave the strip 226.08 um (r36a: 188.64 um) and the
+middle 38 um less. Placement read +0.082 ns, the root stage +0.309 ns and
+hold +0.095 ns, but the global route overflowed far worse::
+
+  Total          1224098        529665           43.27%            10 /  8 / 2721
+
+spread over the first cluster (x 500 to 900 um) on the banks' read data,
+the slot records and ``g_bank``, with 4,857,508 um of wire (r36a:
+4,300,812 um). The change was taken back (``b3abe8b``).
+
+r36c: overflow left to the detailed router
+-------------------------------------------
+
+The experiment on branch ``route-allow`` (``9aa424f``, not on main) sets
+the top's ``GLOBAL_ROUTE_CONGESTION`` to ``allow`` on r36a's placement, so
+the route stage leaves the 24 gcells to the detailed router.

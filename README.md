@@ -19,6 +19,8 @@ its lane in the second cluster's street and reaching east past the
 cluster, its output FIFO at the east end, bank registers olive).
 
 **Status: release 1.4 (r34, tag `v1.4`) is the latest signed-off release.
+Main has changed the RTL since (the counter snapshot, below), and no layout
+of main's RTL is signed off yet.
 r34, `make signoff RECORD=--record` at commit `eb07aec` from an empty
 build folder, gave SIGNOFF PASS for the tile (28 passed) and for the top
 (30 passed); every one of the project's own checks passed, the strict
@@ -85,15 +87,29 @@ figures remain r34's, from `eb07aec`. Its clean rebuild (r35) built both levels,
 with the top's `final.odb` equal to r34c's byte for byte, and was stopped
 in the top's sign-off.
 
-The RTL is frozen and unchanged since commit `cc7adfd`; the outlines of
+**After release 1.4: the counter snapshot.** Commit `63bf11f` changes
+the RTL of the top's control. A core reset alone cleared the counters'
+snapshot registers asynchronously to `fab_clk`, so a counter read whose
+address phase ended as the reset fell could return a mix of old and
+cleared bits. The snapshot registers now have no reset and change only
+inside the snapshot handshake, and a core reset clears a flag that the
+`fab_clk` side synchronizes (specification, Counter snapshots; interface
+notes, Requests that meet). The bench's run `counter_reset` and the own
+check `scripts/snapshot_crossing.py` cover it. **This change is not yet in
+a signed-off layout.** Its first run (r36a, from an empty build folder)
+built the tile byte for byte as r34's, but the top's route stage stopped
+on 24 gcells of global route overflow at the spine channel under SRAM 3,
+and moving the counters beside the AHB slave made it 2,721 (r36b, taken
+back); see `runs/r36_snapshot_crossing.rst`. The table's layout figures
+are therefore release 1.4's, of the RTL before `63bf11f`. The outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
 freeze).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs, with their commits, are in
-`runs/index.rst`. The function figures come from commit `cc7adfd`, the RTL
-freeze. "sign-off" is the recorded run of the `signoff` command, r34's at
+`runs/index.rst`. The function figures come from commit `610a8bd`, with the
+repaired snapshot, unless a row names r34. "sign-off" is the recorded run of the `signoff` command, r34's at
 both levels. r34's tile is r30's, r31's and r33's byte for byte (`final.odb`
 `9b5bb643`), and its sign-off wrote the same figures as r09's, so rows
 that name r09 hold for r34's tile. r34's top repeats r33's up to its
@@ -116,7 +132,7 @@ the route hold for both.
 | `core_clk` insertion delay and skew over both levels (own script) | at most 4.6 ns, skew at most 0.7 ns; the registers within our window of 3.9 to 4.6 ns | 3.920 to 4.546 ns at slow, skew 0.626 ns; the top's registers 4.072 to 4.546 ns, the tiles' 3.920 to 4.355 ns, the SRAMs 4.016 to 4.150 ns; tile alone 0.956 to 1.165 ns | r34 data, r09 |
 | clocks, sign-off | command's limits | tile pass; top pass: clock slew at most 126.6 ps, mean `core_clk` arrival 4.273 ns at slow, port skew 0.202 ns (limit 0.5 ns) | r34 |
 | sustained throughput | at most 1,280 cycles a burst | 1,156 (`FIGURE cycles_per_burst`) | bench `workload` |
-| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 10 of 10 bench runs pass on RTL; gate-level runs pass on the synthesized and final netlists of both levels | bench, r34 |
+| bit-exact output, cycle for cycle | every beat and cycle equal to the model | 11 of 11 bench runs pass on RTL at `610a8bd`; r34: 10 of 10, and gate-level runs pass on the synthesized and final netlists of both levels | bench, r34 |
 | tile size | about 17,000 cells | 18,370 cells at synthesis; 20,173 routed, 299,706 um2 | r34 |
 | top routed size | reported | 41,671 cells, 832,844 um2 without fill; wire 3,484,951 um | r34 |
 | top's own size | about 14,000 cells | 26,653 cells at synthesis | r34 |
@@ -126,10 +142,11 @@ the route hold for both.
 | tile latency | at most 13 cycles, equal in all tiles | 10 cycles, by design | spec |
 | loop balance at slow, on sign-off's slow extraction | stage slacks within 1.0 ns | tile: 0.935 and 0.692 ns; reprocessor: 0.430 ns (2.504 / 2.817 / 2.476 / 2.387 ns) | r34 data |
 | cloned register loads | at most 16, scan loads counted | tile: at most 16; top: at most 16 | r34 data |
-| line and branch coverage | 90% | tile 100% and 100%; top 99.5% and 98.9% | r34 |
-| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0%; top 93.3% and 95.0% | r34 |
+| line and branch coverage | 90% | tile 100% and 100% (r34); top 99.5% and 98.9% (`610a8bd`, and r34) | r34, bench |
+| mutants | 26 of 30, 14 of 20 | tile 96.7% and 80.0% (r34); top 93.3% and 95.0% (`610a8bd`: 28 of 30 and 19 of 20; r34 the same shares) | r34, bench |
 | scan shift, every chain | pattern out unchanged after the chain's length | tile: 905 and 906 flops; top with the tiles: all 16 chains | r34 data |
-| four-state, control outputs after reset | never unknown | none unknown in 600 cycles | r34 data |
+| four-state, control outputs after reset | never unknown | none unknown in 600 cycles, every read's data known (`cd37b93`); r34: the same, counter reads after a snapshot not judged | bench, r34 data |
+| counter snapshot against a core reset (own script) | no `count_hold` load in a cycle in which a snapshot register changes | 0 loads over 40 reset positions 0.5 ns apart and 40 cut handshakes; release 1.4's RTL: 48 | `d8f120e` |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.110% (1.32 mV), fed where the top's TopMetal1 straps cross its Metal5 pins; top 0.198% (2.37 mV), fed at the crossings of a chip TopMetal2 grid of 10 um straps at 150 um | r34 |
 | power of the workload | reported | tile 28.18 mW; top 208.48 mW in all, the tiles each at their own run's 28.18 mW | r34 |
 | DRC, LVS | clean | tile 0 and clean; top 0 (every deck, density not checked) and clean | r34 |
@@ -171,9 +188,12 @@ This is what CI runs (`.ci/run`). It runs, side by side:
 - `signoff run --early` on the placed tile and on the top's synthesized netlist;
 - the floorplan check (`scripts/check_floorplan.py`), the cloned-load check and
   the scan shift simulation on the placed tile;
-- the four-state simulation of the top;
-- the self-tests of the loop balance, floorplan, cloned-load and four-state
-  checks, each on an input that must fail.
+- the four-state simulation of the top and the snapshot crossing check
+  (`scripts/snapshot_crossing.py`), which watches the counters' snapshot
+  registers inside the design while core resets fall across the `fab_clk`
+  period during counter reads;
+- the self-tests of the loop balance, floorplan, cloned-load, four-state
+  and snapshot crossing checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
 `a4eaa42` with an empty HOME, it took 526 s on this machine, with 14
@@ -195,7 +215,8 @@ slow one is written), runs `signoff run` on the tile and then on the top, and th
 floorplan and utilization, cloned-register loads, loop balance, `core_clk`
 insertion delay and skew over both levels, flat timing across the hierarchy
 (both netlists and SPEFs, both modes, slow and fast), the scan shift simulation
-through all 16 chains, the four-state simulation, the supply feed points
+through all 16 chains, the four-state simulation, the snapshot crossing
+check, the supply feed points
 (`scripts/supply_sources.py`: every tile must see the same TopMetal1 straps,
 and the committed `[power]` sources must match the top's database), the
 top's hand-off views against its layout (`scripts/view_check.py`: every
