@@ -196,8 +196,8 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   and snapshot crossing checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`a4eaa42` with an empty HOME, it took 526 s on this machine, with 14
-passed and 0 failed.
+`6b207f2` with an empty HOME, it took 645 s on this machine beside one
+run of the flow, with 16 passed and 0 failed.
 
 ## Sign-off
 
