@@ -657,3 +657,15 @@ reach.
      - -
      - -
      - `r36 <r36_snapshot_crossing.rst>`_
+   * - r36c
+     - ``9aa424f`` (branch ``route-allow``, from r36a's diodes stage)
+     - top
+     - the ECO stage's last detailed route; overflow left to the detailed
+       router; not signed off
+     - +0.061 (ECO round 3)
+     - 0
+     - +0.030 (ECO round 3); -0.012 at fast alone before 21 delay cells
+     - 57 at global route, cleared; detailed route 0
+     - 0
+     - -
+     - `r36 <r36_snapshot_crossing.rst>`_

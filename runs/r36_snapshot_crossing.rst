@@ -89,3 +89,61 @@ r36c: overflow left to the detailed router
 The experiment on branch ``route-allow`` (``9aa424f``, not on main) sets
 the top's ``GLOBAL_ROUTE_CONGESTION`` to ``allow`` on r36a's placement, so
 the route stage leaves the 24 gcells to the detailed router.
+It ran at 8 threads from r36a's ``4_2_diodes.odb`` (``57e2eff9``, the
+same database again). The first global route, no longer timing-driven,
+ended at 57 over (timing-driven, r36a: 24), and the detailed router
+cleared them: 1,531, 1,156 and 10 violations in its first three
+iterations and 0 after the sixth. The antenna rounds ended at 0 nets over
+and the stage at 0 violations, in 3,542 s (r34: 2,101 s). From the stage's
+summary::
+
+  global route before repair: setup WNS -5.058 ns, TNS -275.366 ns, hold WNS -0.404 ns, TNS -4.081 ns
+  global route after repair: setup WNS -0.027 ns, TNS -0.065 ns, hold WNS -0.593 ns, TNS -20.700 ns
+  detailed route: 0 violations, 0 nets over the antenna ratio
+
+r34's route stage read -3.756 and -0.201 ns of setup and +0.020 ns of
+hold. The worst path before repair ended at ``ahb_hrdata[15]`` (-3.333 ns
+at the first setup repair): the counters' read data run from ``count_hold``
+at the west end to the read data pins at x 1,787 to 1,985 um.
+
+The ECO stage's rounds read, on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - electrical misses
+     - nets routed again
+   * - 1
+     - -0.572
+     - -0.501
+     - 167
+     - 1,089
+   * - 2
+     - +0.028
+     - -0.176
+     - 4
+     - 196
+   * - 3
+     - +0.061
+     - +0.030
+     - 1
+     - 6
+
+Its hold check at fast alone then read -0.012 ns at worst and 26
+endpoints under 0.04 ns in each mode. 21 got a delay cell and five
+``fec_data`` outputs (0.019 to 0.038 ns) were left, as the stage leaves
+ports. The session ended in the stage's last detailed route, so nothing
+of r36c was signed off, and its finish, views, sign-off and own checks
+did not run.
+
+Not run or unchecked
+--------------------
+
+- No sign-off of the repaired RTL at the top; the tile's layout is r34's.
+- The crossing check of ``signoff`` on the new ``snap_valid`` synchronizer
+  and the repaired reason has not run, since it needs the top's
+  ``final.odb``.
+- No equivalence, gate-level simulation or power of the new top netlist.

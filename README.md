@@ -100,7 +100,10 @@ a signed-off layout.** Its first run (r36a, from an empty build folder)
 built the tile byte for byte as r34's, but the top's route stage stopped
 on 24 gcells of global route overflow at the spine channel under SRAM 3,
 and moving the counters beside the AHB slave made it 2,721 (r36b, taken
-back); see `runs/r36_snapshot_crossing.rst`. The table's layout figures
+back). An experiment that leaves the overflow to the detailed router
+(r36c, not on main) routed the top with 0 violations and its ECO stage
+ended its rounds at setup +0.061 ns and hold +0.030 ns, but was not
+signed off; see `runs/r36_snapshot_crossing.rst`. The table's layout figures
 are therefore release 1.4's, of the RTL before `63bf11f`. The outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
 freeze).
