@@ -135,7 +135,7 @@ The ECO stage's rounds read, on its own extraction:
 Its hold check at fast alone then read -0.012 ns at worst and 26
 endpoints under 0.04 ns in each mode. 21 got a delay cell and five
 ``fec_data`` outputs (0.019 to 0.038 ns) were left, as the stage leaves
-ports. The session ended in the stage's last detailed route, so nothing
+ports. The run was stopped in the stage's last detailed route, so nothing
 of r36c was signed off, and its finish, views, sign-off and own checks
 did not run.
 
