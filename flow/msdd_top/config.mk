@@ -134,11 +134,15 @@ export SCAN_CHAINS = core_clk scan_in[12] scan_out[12] core_clk scan_in[13] scan
 # The top's detailed route is the longest step of the flow.
 export ROUTE_THREADS = 8
 
-# The route stage stops on overflow. r19 left 68 congested gcells to the
-# detailed router, at the mouths of the channels between the tiles and
-# along the first cluster's SRAM pins. With the lane in the second cluster's
-# street the placed design and the built tree route without overflow (r22).
-export GLOBAL_ROUTE_CONGESTION = fail
+# The route stage leaves the overflow that remains after the global
+# router's own iterations to the detailed router, which either clears it
+# or leaves violations for the stage's summary and the sign-off's DRC.
+# With the counters' snapshot registers without reset, the timing-driven
+# global route left 24 gcells over at the spine channel under SRAM 3
+# (r36a); the global route that is not timing-driven left 57, and the
+# detailed router cleared them to 0 violations after its sixth iteration
+# (r36c).
+export GLOBAL_ROUTE_CONGESTION = allow
 export ROUTE_CORNER_RC = 1
 export HOLD_ON_PLACEMENT = 1
 export REPAIR_CASE_PORTS = test_mode 0
