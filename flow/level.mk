@@ -112,8 +112,17 @@ $(eval $(call openroad_stage,eco,eco,5_route.odb,5_1_eco.odb,$(BACKEND_SETTINGS)
   ECO_SLOW_LIBS ECO_FAST_LIBS ECO_CLOCK_WINDOW REPAIR_CASE_PORTS ROUTE_CORNER_RC ECO_SETUP_MARGIN ECO_LEGALIZED_REPAIRS ECO_CLOCK_SINK_SLEW ECO_HOLD_TARGET ECO_HOLD_SETUP_ROOM ECO_HOLD_SDC ECO_WIRE_CAP_SCALE ECO_BUFFER_ROUNDS TYPICAL_LIBS,$(BACKEND_INPUTS) \
   $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_edit.tcl $(SCRIPTS)/clock_window.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/hold_check.tcl $(ECO_HOLD_SDC) \
   $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(TYPICAL_LIBS),$(ROUTE_THREADS)))
-finish: eco
-FINISH_INPUT := 5_1_eco.odb
+
+# ROOT DELAY AGAIN ON THE ECO'S OUTPUT
+# The ECO's rounds route clock nets again after its first round has set
+# the root delay, so the root chain is moved once more on the extraction of
+# its output (root_window.tcl).
+.PHONY: window
+window: eco
+$(eval $(call openroad_stage,window,root_window,5_1_eco.odb,5_2_window.odb,$(BACKEND_SETTINGS) ECO_SLOW_LIBS ECO_FAST_LIBS ECO_CLOCK_WINDOW ROUTE_CORNER_RC,$(BACKEND_INPUTS) \
+  $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_edit.tcl $(SCRIPTS)/clock_window.tcl $(SCRIPTS)/wire_rc.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS),$(ROUTE_THREADS)))
+finish: window
+FINISH_INPUT := 5_2_window.odb
 # The fit of ECO_WIRE_CAP_SCALE on the ECO's output and its last
 # extraction (wire_cap_fit.tcl); no other target runs it.
 .PHONY: wire-cap-fit
