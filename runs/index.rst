@@ -669,3 +669,43 @@ reach.
      - 0
      - -
      - `r36 <r36_snapshot_crossing.rst>`_
+   * - r36d
+     - ``fd97757`` (r36c's build folder, from its route)
+     - tile, top
+     - ECO and sign-off: tile SIGNOFF PASS; top FAIL electrical
+       (``u_tile3/bc_start`` at 0.780 ns over a detoured net); registers
+       from 3.745 ns, under the 3.9 ns window; stopped in the top's DRC
+     - +0.183 (ECO's end)
+     - 0
+     - +0.030 (ECO's end)
+     - 57 at global route, cleared; detailed route 0
+     - 0
+     - -
+     - `r36 <r36_snapshot_crossing.rst>`_
+   * - r37
+     - ``fd97757``
+     - tile, top
+     - ``make signoff RECORD=--record`` from an empty build folder:
+       stopped by the machine's shutdown in the top's ECO stage; tile
+       ``final.odb`` and top ``5_route.odb`` byte for byte as r34's and
+       r36c's; nothing signed off or recorded
+     - -
+     - -
+     - -
+     - 57 at global route, cleared; detailed route 0
+     - -
+     - -
+     - `r36 <r36_snapshot_crossing.rst>`_
+   * - r36e
+     - ``8a9b808`` (a copy of r36d's build folder)
+     - tile, top
+     - the window stage (a buffer at ``u_tile3/bc_start``, the root chain
+       0.26 ns longer): tile SIGNOFF PASS; the top's sign-off stopped by
+       the machine's shutdown, every group that had ended passed
+     - met (slack group passed; figure lost with the machine)
+     - 0
+     - met (slack group passed; figure lost with the machine)
+     - 57 at global route, cleared; detailed route 0
+     - 0
+     - -
+     - `r36 <r36_snapshot_crossing.rst>`_

@@ -139,11 +139,115 @@ ports. The run was stopped in the stage's last detailed route, so nothing
 of r36c was signed off, and its finish, views, sign-off and own checks
 did not run.
 
+r36d: r36c's ECO stage and sign-off
+-----------------------------------
+
+r36d ran ``make signoff`` at ``fd97757`` (``GLOBAL_ROUTE_CONGESTION =
+allow`` on main, ``13c513d``) in r36c's build folder: every stage up to
+the route was up to date, and the ECO stage ran again from r36c's
+``5_route.odb`` (``ee4a1901``) in 4,772 s beside two other runs. Its
+rounds read as r36c's above. From its summary:
+
+- after the last round: setup +0.175 ns, hold +0.030 ns, 1 electrical
+  miss; 26 endpoints under 0.04 ns of hold at fast alone, the worst
+  -0.012 ns at ``u_reproc/u_lane/loop_s2_side[4]``'s scan input, 21 given a
+  delay cell; ``final sizing: 42 nets routed again``, 0 violations;
+- after the final sizing: 6 endpoints under 0.04 ns at fast alone (the
+  worst 0.019 ns at ``fec_data[51]``, ports being left), setup +0.183 ns,
+  hold +0.030 ns, 1 electrical miss; loop stages 1.847 / 2.589 / 2.514 /
+  2.541 ns without uncertainty;
+- ``core_clk`` at slow at the end: registers 3.745 to 4.294 ns, SRAMs
+  3.819 to 4.164 ns, the tiles' registers 3.793 to 4.041 ns.
+
+The tile's sign-off read ``SIGNOFF PASS msdd_tile: 29 passed``. The top's
+read ``FAIL electrical``: ``u_tile3/bc_start`` at 0.780 ns of slew at slow
+and 0.532 ns at fast against the tile's 0.5 ns, in both modes; every
+other group that ended before the run was stopped passed (slack 42 of 42,
+clocks, crossings 6 of 6, equivalence, bench, coverage, LVS, power, IR
+drop, gate-level simulation 22 of 22). The run was stopped in the top's
+DRC, so its mutants and own checks did not run.
+
+Two faults of r36c's layout came out:
+
+- ``bc_start``'s net from ``wire19493`` (a ``sg13g2_buf_8`` of the
+  route's repair) to ``u_tile3`` and two other loads took 1,752 um of wire
+  (Metal4 793 um, Metal5 621 um) for 711 um of half-perimeter, by way of
+  x 938 um, where the detailed router cleared the global route's
+  overflow. Its extraction reads 336 fF and 2.0 kohm. The ECO's electrical
+  repair times a net as a Steiner tree and left it through all three
+  rounds (an own probe on ``5_1_eco.odb``).
+- The ECO's first round set the root delay on the route's extraction,
+  where the balanced tree reached its latest sink at 4.711 ns; the window
+  then swapped all three fine delay cells of the root chain for buffers,
+  to a latest sink of 4.428 ns and registers from 3.763 ns. The rounds
+  then routed clock nets again, and the latest sink came in to 4.294 ns
+  while the earliest register stayed at 3.745 ns, under the 3.9 ns that
+  the insertion delay check holds the registers to.
+
+r37: the clean rebuild of ``fd97757``
+-------------------------------------
+
+r37 ran ``make signoff RECORD=--record`` at ``fd97757`` from an empty
+build folder, beside r36d and r36e. Its tile ``final.odb`` is r34's
+(``9b5bb643``), its top's ``4_2_diodes.odb`` r36a's (``57e2eff9``) and
+its ``5_route.odb`` r36c's (``ee4a1901``, the route stage 4,331 s).
+The machine was shut down while r37 was in the top's ECO stage, so its
+ECO, window, finish, views, sign-off and own checks did not run, and
+nothing of r37 was signed off or recorded.
+
+r36e: the window stage
+----------------------
+
+``8a9b808`` adds a stage ``window`` after the ECO
+(``flow/scripts/root_window.tcl``). On the extraction of the ECO's
+output it puts a ``sg13g2_buf_8`` beside each tile or SRAM input over its
+slew limit, driving the pin and its antenna diodes, and then moves the
+root chain by single swaps of one cell for another of the same width
+(``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``) by
+the ECO's first-round rule: longer until the registers' range lies within
+0.04 ns of the window's middle, and a step that takes the latest sink
+within 0.05 ns of 4.6 ns taken back, after which a finer step is tried.
+Only the nets of the new and swapped cells are routed again.
+
+r36e ran ``make signoff`` at ``8a9b808`` on a copy of r36d's build
+folder, so every stage up to the ECO was up to date. The window stage
+(1,217 s) read::
+
+  slew miss at u_tile3/bc_start: window_slew_buffer_1 (sg13g2_buf_8) inserted beside the pin
+  registers from 3.745 ns, latest sink 4.294 ns: centre 4.020 ns against 4.250 ns
+  clock_root_delay_422888: sg13g2_buf_4 swapped for sg13g2_dlygate4sd1_1
+  clock_root_delay_322887: sg13g2_buf_4 swapped for sg13g2_dlygate4sd1_1
+  clock_root_delay_222886: sg13g2_buf_4 swapped for sg13g2_dlygate4sd1_1
+  registers from 4.020 ns, latest sink 4.569 ns: centre 4.295 ns against 4.250 ns
+  latest sink within 0.05 ns of 4.60 ns: clock_root_delay_222886 back to sg13g2_buf_4
+  clock_root_delay_422888: sg13g2_dlygate4sd1_1 swapped for sg13g2_dlygate4sd2_1
+  registers from 3.995 ns, latest sink 4.544 ns: centre 4.269 ns against 4.250 ns
+  root window: 2 cells swapped, 1 buffers inserted, 5 nets routed again
+  root window: detailed route with 0 violations, 0 nets over the antenna ratio
+  at the end: 0 block input pins and 0 other pins over their slew limit
+  at the end: core_clk at slow: register  5997 sinks, 4.007 to 4.556 ns
+  at the end: core_clk at slow: sram         8 sinks, 4.080 to 4.425 ns
+  at the end: core_clk at slow: tile        12 sinks, 4.054 to 4.303 ns
+
+The tile's sign-off read ``SIGNOFF PASS msdd_tile: 29 passed``. The
+machine was shut down during the top's sign-off. The groups that had
+ended by then passed: size, structure, parasitics, electrical (19 of 19),
+corners, slack (42 of 42), placement, grid, bench, exceptions,
+constrained, clocks (16 of 16), sdc, coverage, power and routing. The
+other groups, LVS, equivalence, IR drop, gate-level simulation, DRC and
+mutants among them, had not ended, and the own checks did not run. The
+build folders of r36d, r36e and r37 were lost with the machine, so the
+figures above are those read from their logs during the runs; no report
+excerpt of them is kept beyond this record.
+
 Not run or unchecked
 --------------------
 
-- No sign-off of the repaired RTL at the top; the tile's layout is r34's.
+- No top sign-off of the repaired RTL has passed: r36d's failed its
+  electrical check and r36e's was cut off by the machine's shutdown; the
+  tile's layout is r34's.
 - The crossing check of ``signoff`` on the new ``snap_valid`` synchronizer
-  and the repaired reason has not run, since it needs the top's
-  ``final.odb``.
-- No equivalence, gate-level simulation or power of the new top netlist.
+  and the repaired reason passed on r36d's layout (crossings 6 of 6) and
+  not yet on a layout with the window stage.
+- No DRC, mutants or own checks of a top layout of the repaired RTL have
+  ended.

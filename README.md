@@ -19,19 +19,19 @@ its lane in the second cluster's street and reaching east past the
 cluster, its output FIFO at the east end, bank registers olive).
 
 **Status: release 1.4 (r34, tag `v1.4`) is the latest signed-off release.
-Main has changed the RTL since (the counter snapshot, below), and no layout
-of main's RTL is signed off yet.
-r34, `make signoff RECORD=--record` at commit `eb07aec` from an empty
-build folder, gave SIGNOFF PASS for the tile (28 passed) and for the top
-(30 passed); every one of the project's own checks passed, the strict
-antenna deck with no item over its limit, and the release bars
-(`signoff run --release`) passed at both levels on r34's build. One
-figure misses release 1.4's own hold target of 0.03 ns: the top's hold at
-fast is +0.028 ns, at SRAM 6's `A_DIN[7]` (see below and the integration
-notes). The figures in the table are r34's unless a row names another
-run, and `runs/signoff.csv` holds r34's recorded figures. The commits
-after `eb07aec` up to the tag change documents, run records,
-`runs/signoff.csv` and `signoff/pending` only; no file that the flow
+Main has changed the RTL since (the counter snapshot, below) and the top's
+flow (the route stage leaves global-route overflow to the detailed
+router, and a window stage follows the ECO). r36e, `make signoff` at
+commit `8a9b808` on a copy of the build folder of r36d, whose stages up to
+the route match a clean rebuild's (r37, below), gave SIGNOFF PASS for the
+tile (29 passed); the machine was shut down during the top's sign-off,
+after every group that had ended had passed (electrical 19 of 19, slack
+42 of 42 among them). r36e is not a clean rebuild, its top was not signed
+off and no release bars ran on it, so main has no release 1.5 yet; the
+clean rebuild of `72cfe81` is the next run. The table's figures are r34's;
+the tile's layout is r34's byte for byte. `runs/signoff.csv` holds r34's
+recorded figures. The commits after `8a9b808` change documents, run
+records and `signoff/pending`'s comment only; no file that the flow
 reads.**
 
 | release | tag | run | commit of the run | verdict |
@@ -95,16 +95,30 @@ cleared bits. The snapshot registers now have no reset and change only
 inside the snapshot handshake, and a core reset clears a flag that the
 `fab_clk` side synchronizes (specification, Counter snapshots; interface
 notes, Requests that meet). The bench's run `counter_reset` and the own
-check `scripts/snapshot_crossing.py` cover it. **This change is not yet in
-a signed-off layout.** Its first run (r36a, from an empty build folder)
-built the tile byte for byte as r34's, but the top's route stage stopped
-on 24 gcells of global route overflow at the spine channel under SRAM 3,
-and moving the counters beside the AHB slave made it 2,721 (r36b, taken
-back). An experiment that leaves the overflow to the detailed router
-(r36c, not on main) routed the top with 0 violations and its ECO stage
-ended its rounds at setup +0.061 ns and hold +0.030 ns, but was not
-signed off; see `runs/r36_snapshot_crossing.rst`. The table's layout figures
-are therefore release 1.4's, of the RTL before `63bf11f`. The outlines of
+check `scripts/snapshot_crossing.py` cover it. Its layout
+(`runs/r36_snapshot_crossing.rst`):
+
+- r36a, from an empty build folder, built the tile byte for byte as
+  r34's, but the top's route stage stopped on 24 gcells of global-route
+  overflow at the spine channel under SRAM 3. Moving the counters beside
+  the AHB slave made it 2,721 (r36b, taken back).
+- Commit `13c513d` leaves the overflow to the detailed router, which
+  cleared it to 0 violations (r36c). r37, `make signoff RECORD=--record`
+  at `fd97757` from an empty build folder, built the top's route
+  byte for byte as r36c's; the machine was shut down in its ECO stage.
+- On that layout (r36d) the top failed sign-off's electrical check:
+  `bc_start`'s net to `u_tile3`, detoured by the detailed router to
+  1,752 um of wire for 711 um of half-perimeter, reached the tile at
+  0.780 ns against its 0.5 ns. The ECO's last rounds had also routed clock
+  nets again after its first round set the root delay, and left the
+  registers from 3.745 ns, under the 3.9 ns of the insertion delay check.
+- Commit `8a9b808` adds the window stage after the ECO, which puts a
+  buffer beside each tile or SRAM input over its slew limit and moves the
+  root chain again (r36e: a buffer at `u_tile3/bc_start`, the chain
+  0.26 ns longer, registers from 4.007 ns and the latest sink at
+  4.556 ns on the stage's extraction).
+
+The outlines of
 both levels are fixed in the specification (Sizes, Outlines at RTL
 freeze).
 
@@ -284,7 +298,18 @@ delay cell in front of its pin (`ECO_HOLD_TARGET`); the rounds' own hold
 repair times placement estimates and reads hold too high
 (`runs/r32_antenna_views_hold.rst`). A fourth round, tried on
 r29's route at commit `477b836` (r29e), ended further from setup and the
-loop balance and was taken back (`runs/r29_routed_tree.rst`). `make signoff RECORD=--record` writes a run's figures to
+loop balance and was taken back (`runs/r29_routed_tree.rst`). The stage
+after it, `window` (`flow/scripts/root_window.tcl`), works on the
+extraction of the ECO's output. It puts a `sg13g2_buf_8` beside each
+tile or SRAM input over its slew limit, driving the pin and its antenna
+diodes, since the ECO's repair times a net as a Steiner tree and misses
+one that the router detoured. It then measures `core_clk` at every sink
+again, since the rounds route clock nets after the first round has set
+the root delay, and moves the root chain by single swaps of one cell for
+another of the same width (a buffer, `sg13g2_dlygate4sd1_1`,
+`sg13g2_dlygate4sd2_1`) by the first round's rule; each swap moves every
+sink by the same delay. Only the nets of the new and swapped cells are
+routed again. `make signoff RECORD=--record` writes a run's figures to
 `runs/signoff.csv` in place of comparing them.
 
 Other targets: `make cases` generates the bench's cases with the reference model,
