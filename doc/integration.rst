@@ -9,22 +9,31 @@ detector: one hard block of 2,824.32 x 1,871.10 um on IHP SG13G2, with six
 interface notes (Gonbad-MSDD interface), and the behaviour in the
 specification (Gonbad-MSDD detector specification).
 
-These notes describe r34, release 1.4 (tag ``v1.4``): ``make signoff``
-at commit ``eb07aec`` from an empty build folder. Both levels pass the
-sign-off command, every one of the project's own checks passes, the
-strict antenna deck included, and the release bars pass. One figure
-misses the release's own hold target of 0.03 ns: +0.028 ns at fast at
-one SRAM input (see `Open and not checked`_). r34's views differ from
-release 1.3's (r31) in the antenna areas on the LEFs' pins, in the
-Liberty models' input constraints, which now carry the derates, and in
-the top's layout after its clock tree (a diode at each SRAM clock input,
-and a new route and ECO).
+These notes describe r38, release 1.5: ``make signoff RECORD=--record``
+at commit ``72cfe81`` from an empty build folder. Both levels pass the
+sign-off command (tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30
+passed), and every one of the project's own checks passes, the strict
+antenna deck included; release bars: tile pass (29 passed); top
+pass (31 passed). The AHB inputs have no hold margin at fast beyond the
+50 ps uncertainty. Sign-off reads +0.004 ns at ``ahb_haddr[5]``, short of
+the 0.03 ns of hold margin that release 1.4 aimed at (see `Port budgets`_
+and `Open and not checked`_).
 
-Every figure names the run it comes from. r34's tile is r30's, r31's and
-r33's byte for byte, and its sign-off wrote r09's figures, so rows that
-name r09 hold for r34's tile. Rows that still name r19 give figures of
-that layout, which r34 did not measure again: the port budgets below,
-which the constraints find on each built tree.
+r38's tile is that of r34 (release 1.4), and its views give the same
+pins. The top's layout is new since r34. Its RTL changed (the
+counters' snapshot registers have no reset, and a ``snap_valid`` flag is
+synchronized to ``fab_clk``), its route stage leaves global-route
+overflow to the detailed router (0 violations after detailed routing),
+and a new flow stage after the ECO, ``window``, put a ``sg13g2_buf_8``
+beside the one tile or SRAM input over its slew limit
+(``u_tile3/bc_start``) and moved the clock root delay chain. The top's
+pins are where r34 had them.
+
+Every figure names the run it comes from. r38's tile ``final.odb`` is
+r34's byte for byte (md5 ``9b5bb643``), as r34's was r30's, r31's and
+r33's, and its sign-off wrote the same figures as r34's and r09's, so
+rows that name r34 or r09 hold for r38's tile. Other rows that name an
+earlier run give figures that r38 did not measure again.
 
 Views
 =====
@@ -115,7 +124,8 @@ Points to note about these views:
   cells.
 - A model keeps one clock-to-output arc per output and edge, that of the
   longest path, and uses it for hold too. Where an output has several paths
-  its hold is optimistic: ``ahb_hrdata[9]`` by 3.3 ns at slow (r32). A
+  its hold is optimistic: ``ahb_hrdata[9]`` by 3.3 ns at slow (r32), and
+  ``ahb_hrdata[8]`` by 4.632 ns at slow in r38's view check. A
   flat analysis with ``LEVEL.v`` and the SPEF gives the real figure.
 - ``make own-checks`` compares ``msdd_top.lef`` with the final database
   pin by pin, and times each sign-off model around one instance against
@@ -140,7 +150,7 @@ Placement and pins
 - The die is 2,824.32 x 1,871.10 um. The channelizer port, ``core_clk`` and
   ``core_rst_n`` are on the west edge and the FEC port on the east edge, all on
   Metal3. The AHB port, scan, ``fab_clk`` and ``fab_rst_n`` are on the south
-  edge, all on Metal2 in r19.
+  edge, all on Metal2 in r38.
 - The block routes signals on Metal1 to Metal5. Its grid is on Metal5 and
   TopMetal1, and its supply pins are TopMetal1 straps. TopMetal2 is the chip's.
 
@@ -168,8 +178,8 @@ Inside the top the router and sign-off read the tile's values, and every
 tile input and every top gate that a tile drives also has a diode beside
 it, because the top's wires and the tile's add up on those nets in the
 GDS. A stricter copy of the kit's antenna deck on the top's GDS
-(``scripts/strict_antenna.py``) judges the flat nets; its figure is in the
-README.
+(``scripts/strict_antenna.py``) judges the flat nets; its figure is in
+`Open and not checked`_.
 
 Supply
 ======
@@ -240,13 +250,15 @@ differ from the database.
      - 0.108% / 0.086% (commit ``c00e8bc``, layout r09)
      - r34
    * - top
-     - the crossings of a chip TopMetal2 grid of 10 um straps at 150 um with
-       the top's TopMetal1 straps (``signoff/msdd_top.sources.toml``)
-     - 0.163% (1.96 mV) / 0.198% (2.37 mV)
+     - 502 ``VDD`` and 482 ``VSS`` crossings of a chip TopMetal2 grid of
+       10 um straps at 150 um with the top's TopMetal1 straps
+       (``signoff/msdd_top.sources.toml``)
+     - 0.180% (2.16 mV) / 0.181% (2.17 mV)
      - r19: 0.175% / 0.164%
-     - r34
+     - r38
 
-Together the two levels take 0.31% of the 3% (r34). Most of the top's drop lies in
+Together the two levels take at most 0.29% of the 3% (0.110% in the tile,
+r34, and 0.181% in the top, r38). Most of the top's drop lies in
 Metal1 to Metal5 of the spine, so the chip's pitch matters little there: a trial
 with TopMetal2 straps 20 um wide at 300 um gave 0.187%.
 
@@ -259,8 +271,9 @@ Note the following about these figures:
   budget.
 
 The supply pins are TopMetal1 straps running north to south, most of them over
-the full height, with VDD and VSS alternating every 37.8 um. TopMetal1 is vertical and TopMetal2 horizontal in
-this kit, so the chip's TopMetal2 straps run east to west across the block and
+the full height, with VDD and VSS alternating every 36.48 um. TopMetal1 is
+vertical and TopMetal2 horizontal in this kit, so the chip's TopMetal2 straps
+run east to west across the block and
 join every strap they cross with TopVia2. The abstract obstructs TopMetal1
 over the whole outline, pin shapes included, and leaves TopMetal2 free.
 
@@ -269,11 +282,10 @@ Pins of ``msdd_top``
 
 .. pin table msdd_top begin
 
-Generated by ``scripts/lef_pins.py`` from
-``/var/cache/gonbad-msdd/buildR/views/msdd_top/msdd_top.lef`` (r34). The outline
-is 2824.32 x 1871.10 um. Positions are pin centres in um from its lower left
-corner, x on the south and north edges and y on the west and east edges. Rerun
-the script on a new LEF rather than editing these tables.
+Generated by ``scripts/lef_pins.py`` from ``build/views/msdd_top/msdd_top.lef``
+(r38). The outline is 2824.32 x 1871.10 um. Positions are pin centres in um from
+its lower left corner, x on the south and north edges and y on the west and east
+edges. Rerun the script on a new LEF rather than editing these tables.
 
 .. list-table::
    :header-rows: 1
@@ -488,10 +500,10 @@ flat analysis and for the tile's own views.
 .. pin table msdd_tile begin
 
 Generated by ``scripts/lef_pins.py`` from
-``/var/cache/gonbad-msdd/buildR/views/msdd_tile/msdd_tile.lef`` (r34). The
-outline is 918.72 x 525.42 um. Positions are pin centres in um from its lower
-left corner, x on the south and north edges and y on the west and east edges.
-Rerun the script on a new LEF rather than editing these tables.
+``build/views/msdd_tile/msdd_tile.lef`` (r38). The outline is 918.72 x 525.42
+um. Positions are pin centres in um from its lower left corner, x on the south
+and north edges and y on the west and east edges. Rerun the script on a new LEF
+rather than editing these tables.
 
 .. list-table::
    :header-rows: 1
@@ -640,10 +652,10 @@ the chip root at the slow corner. Our port budgets assume that the top's
 registers see it 3.9 to 4.6 ns after the chip root, so up to 0.7 ns early and
 never late. The block's own tree gives the arrival below from the ``core_clk``
 pin. The chip's tree should therefore take the ``core_clk`` pin as a sink
-with this insertion delay and feed it 0 to 0.054 ns after the chip root at
+with this insertion delay and feed it 0 to 0.044 ns after the chip root at
 slow, so that no sink of the block arrives later than 4.6 ns; the top's
-registers (4.072 to 4.546 ns, mean 4.273 ns, r34) and the tiles' (from
-3.920 ns) then land in that window.
+registers (4.007 to 4.556 ns, mean 4.325 ns, r38) and the tiles' (from
+4.090 ns) then land in that window.
 
 Arrival of the ``core_clk`` rise from the pin, midway between early and late
 (ns):
@@ -658,55 +670,55 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - max
      - skew
      - run
-   * - every flop and SRAM of both levels (16,868)
+   * - every flop and SRAM of both levels (16,871)
      - slow
-     - 3.920
-     - 4.205
-     - 4.546
-     - 0.626
-     - r34
-   * - every flop and SRAM of both levels (16,868)
+     - 4.007
+     - 4.307
+     - 4.556
+     - 0.549
+     - r38
+   * - every flop and SRAM of both levels (16,871)
      - fast
-     - 1.716
-     - 1.837
-     - 1.952
-     - 0.236
-     - r34
-   * - of these, the top's flops (5,994)
+     - 1.719
+     - 1.872
+     - 2.123
+     - 0.405
+     - r38
+   * - of these, the top's flops (5,997)
      - slow
-     - 4.072
-     - 4.273
-     - 4.546
+     - 4.007
+     - 4.325
+     - 4.556
      -
-     - r34
+     - r38
    * - of these, the SRAMs (8)
      - slow
-     - 4.016
-     - 4.057
-     - 4.150
+     - 4.080
+     - 4.236
+     - 4.425
      -
-     - r34
+     - r38
    * - of these, the tiles' flops (10,866)
      - slow
-     - 3.920
-     - 4.168
-     - 4.355
+     - 4.090
+     - 4.298
+     - 4.393
      -
-     - r34
+     - r38
    * - the top's own registers, SRAMs and tiles left out
      - slow / typical / fast
      -
-     - 4.273 / 2.711 / 1.855
+     - 4.325 / 2.740 / 1.870
      -
      -
-     - r34
+     - r38
    * - the top's port registers, about their mean
      - worst corner
      -
      -
      -
-     - 0.202
-     - r34
+     - 0.337
+     - r38
    * - the tile's flops, from the tile's pin (1,811)
      - slow
      - 0.956
@@ -723,19 +735,26 @@ Arrival of the ``core_clk`` rise from the pin, midway between early and late
      - r09
 
 The rows over both levels are the output of the insertion delay check
-(``scripts/insertion_delay.py``) on r34's netlists and SPEFs of both levels.
-The rows of the top's own registers are the figures of r34's sign-off run
-(``clock_arrival_core_clk`` and the port skew items). The limit is 4.6 ns
-with 0.7 ns of skew at slow, which r34 meets, and the registers of both
-levels lie in the window of 3.9 to 4.6 ns; the SRAMs are clocked early
-within the skew limit, as the architecture allows. The latest sinks are
-the reprocessor's ``lane_q`` and ``lane_freq`` registers (4.546 ns). The
-ECO stage set the last part of the root delay on the routed parasitics
-(two cells of the root chain lengthened).
+(``scripts/insertion_delay.py``) on r38's netlists and SPEFs of both levels.
+The rows of the top's own registers are the figures of r38's sign-off run
+(``clock_arrival_core_clk`` and the port skew items). The port skew row is
+that of the ``fab_clk`` port registers at slow, against the command's
+0.6 ns; the ``core_clk`` port registers read 0.161 ns at slow, against
+0.5 ns. The limit is 4.6 ns with 0.7 ns of skew at slow, which r38 meets,
+and the registers of both levels and the SRAMs lie in the window of 3.9 to
+4.6 ns. The latest sinks are the selector's ``g_capture[3].metric_q``
+registers (4.556 ns), and the earliest the counters' snapshot registers
+(4.007 ns). The ECO stage's first round set the root delay on the routed
+parasitics (three cells of the root chain shortened), and its later rounds
+routed clock nets again, which left the registers from 3.745 ns on its
+extraction. The window stage then replaced one ``sg13g2_buf_4`` of the
+chain by a ``sg13g2_dlygate4sd1_1`` and another by a
+``sg13g2_dlygate4sd2_1``, which put the registers at 4.007 to 4.556 ns on
+its extraction.
 
-``fab_clk`` reaches the top's 446 registers at a mean of 1.236, 0.790 and
-0.537 ns at slow, typical and fast (r34). The AHB budgets count from that
-mean.
+``fab_clk`` reaches the top's 448 registers at a mean of 1.360, 0.878 and
+0.605 ns at slow, typical and fast (r38). The AHB budgets count from the
+register nearest that mean (see `Port budgets`_).
 
 Port budgets
 ============
@@ -743,10 +762,15 @@ Port budgets
 Each port delay counts from the mean arrival of its clock at the top's own
 registers, not from the clock pin. The constraints (``constraints/msdd_top.sdc``)
 find that mean on the built tree and name the register nearest it as the
-reference pin. In r19's views these are
-``g_bank[0].u_bank/address[0]$_DFF_P_/CLK`` for ``core_clk`` (mean 4.058 ns at
-slow) and ``u_control/u_ahb_regs/committed_freq[44]$_DFF_PN0_/CLK`` for
-``fab_clk`` (mean 1.595 ns at slow). Delays in ns, ``func`` mode:
+reference pin. In r38's views these are
+``u_reproc/u_fifo/g_entry[1].beat[9]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_control/u_ahb_regs/committed_freq[1]$_DFF_PN0_/CLK`` for ``fab_clk``.
+Sign-off resolves the constraints again at each corner on its own
+extraction, so its reference registers differ by corner. r38's sign-off
+read the means at slow as 4.325 ns for ``core_clk`` and 1.360 ns for
+``fab_clk``, and at fast it counted the ``fab_clk`` ports from
+``u_control/u_ahb_regs/g_freq[7].value[2]$_DFF_PN0_/CLK``, clocked 0.574 ns
+after the ``fab_clk`` pin. Delays in ns, ``func`` mode:
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +807,8 @@ slow) and ``u_control/u_ahb_regs/committed_freq[44]$_DFF_PN0_/CLK`` for
      - ``fab_clk``
      - 11.0 / 0
      -
-     - ``fab_rst_n`` is timed as an AHB input (recovery and removal)
+     - ``fab_rst_n`` is timed as an AHB input (recovery and removal);
+       hold at fast has no margin beyond the uncertainty, see below
    * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
      - ``fab_clk``
      -
@@ -810,6 +835,29 @@ slow) and ``u_control/u_ahb_regs/committed_freq[44]$_DFF_PN0_/CLK`` for
      -
      -
      - held by case analysis at 0 in ``func`` and 1 in ``shift``
+
+The AHB inputs' hold at fast has no margin beyond the 50 ps uncertainty.
+r38's sign-off reads +0.004 ns in both modes from ``ahb_haddr[5]`` to
+``u_control/u_ahb_regs/data_addr[3]``. The input delay of ``-min 0``
+counts from the reference register at fast,
+``u_control/u_ahb_regs/g_freq[7].value[2]``, clocked 0.574 ns after the
+``fab_clk`` pin, and ``data_addr[3]`` is clocked at 0.835 ns, 0.26 ns
+later. The slack includes the 50 ps hold uncertainty. The constraints
+take the AHB inputs as changing at this block's pins no earlier than
+0.574 ns after the ``fab_clk`` edge at this block's ``fab_clk`` pin at
+fast, which is the arrival at that register plus the ``-min 0``. The
+chip's AHB master must hold its outputs that long, its own
+clock-to-output included, as the SDC assumes. An input that changes
+earlier takes the difference from the 0.004 ns. The next input,
+``ahb_haddr[4]`` to ``data_addr[2]``, reads +0.023 ns.
+
+The view check (`Open and not checked`_) counts the port delays from
+another register near the mean
+(``u_control/u_ahb_regs/committed_freq[107]``, early arrival 0.535 ns at
+fast) and reads the ``ahb_`` group's hold at fast as -0.001 ns on both
+the model and the layout. At the FEC port the output hold at fast is
++0.018 ns at ``fec_data[51]`` and +0.020 ns at ``fec_data[36]`` (r38's
+sign-off, both modes).
 
 Every input is taken as driven by ``sg13g2_buf_4`` and each clock input by
 ``sg13g2_buf_8``, and every output as loaded by 20 fF. The uncertainty is
@@ -932,18 +980,18 @@ straight from the top's ports to the tile's. From the flow's chain reports
    * - 12
      - top
      - ``core_clk``
-     - 1,998
-     - r34
+     - 1,999
+     - r38
    * - 13, 14
      - top
      - ``core_clk``
-     - 1,998
-     - r34
+     - 1,999
+     - r38
    * - 15
      - top
      - ``fab_clk``
-     - 446
-     - r34
+     - 448
+     - r38
 
 Shift:
 
@@ -955,30 +1003,57 @@ Shift:
 - a bit taken at the rising edge that ends cycle ``c`` is on ``scan_out`` in
   cycle ``c + N`` for a chain of ``N`` flops, not inverted.
 
-The longest chain takes 1,998 shift cycles, about 80 us at 40 ns. The scan shift
+The longest chain takes 1,999 shift cycles, about 80 us at 40 ns. The scan shift
 simulation (``scripts/scan_shift.py``) shifted a random pattern through all 16
-chains of r34's final netlists of both levels in this way and got it back unchanged
+chains of r38's final netlists of both levels in this way and got it back unchanged
 after each chain's length. That simulation has no cell delays. The shift
-timing is checked by sign-off's ``shift`` mode, whose hold misses are listed
-below. Clock gates are open while ``scan_en`` is 1. Capture was not
-simulated, and no test patterns have been generated.
+timing is checked by sign-off's ``shift`` mode, which r38 meets with the
+same thinnest hold margins as ``func`` (see `Open and not checked`_).
+Clock gates are open while ``scan_en`` is 1. Capture was not simulated,
+and no test patterns have been generated.
 
 Open and not checked
 ====================
 
-On r34's layout:
+On r38's layout:
 
-- Hold at the top is +0.028 ns at fast in both modes, at SRAM 6's
-  ``A_DIN[7]`` (``g_bank[6].u_bank/u_sram/u_macro``), 2 ps under the
-  0.03 ns that release 1.4 aimed at; every other level, mode and corner
-  holds at least +0.044 ns, the tile +0.095 ns. The ECO stage put a
-  delay cell in front of each of the 35 endpoints that its check at fast
-  alone read under 0.04 ns, and then routed again every net of each cell
-  that got one, all of SRAM 6's among them; six endpoints that had read
-  over 0.04 ns came out under it, this one the lowest. The figure is sign-off's, on its own extraction at fast.
+- The AHB inputs' hold at fast has no margin beyond the 50 ps
+  uncertainty. The top's worst hold at fast is +0.004 ns (sign-off, both
+  modes), from ``ahb_haddr[5]`` to ``u_control/u_ahb_regs/data_addr[3]``.
+  Its input delay of ``-min 0`` counts from the register nearest the mean
+  ``fab_clk`` arrival, ``u_control/u_ahb_regs/g_freq[7].value[2]``, at
+  0.574 ns; ``data_addr[3]`` is clocked at 0.835 ns, 0.26 ns later, and
+  the 50 ps hold uncertainty is included. The view check counts the port
+  delays from another register near the mean
+  (``u_control/u_ahb_regs/committed_freq[107]``, early arrival 0.535 ns)
+  and reads the ``ahb_`` group's hold at fast as -0.001 ns on both the
+  model and the layout. It judges only the model against the layout, so
+  it passed. The chip's AHB master must hold its outputs at this block's
+  pins until at least 0.574 ns after the ``fab_clk`` edge at this block's
+  pin at fast, as the SDC assumes (see `Port budgets`_).
+- Release 1.4 aimed at 0.03 ns of hold margin at every level, mode and
+  corner. r38 misses that aim at four ports at fast, in both modes: the
+  inputs ``ahb_haddr[5]`` (+0.004 ns) and ``ahb_haddr[4]`` (+0.023 ns), and
+  the outputs ``fec_data[51]`` (+0.018 ns) and ``fec_data[36]``
+  (+0.020 ns). The next endpoint at fast is ``fec_data[20]`` at
+  +0.0305 ns, and the top holds +0.098 ns at slow and +0.062 ns at
+  typical; the tile holds +0.095 ns at fast (r34). The ECO stage's own
+  hold check leaves ports to sign-off, so no delay cell was put at these
+  ports. r34's worst hold at the top was +0.028 ns at fast, at an SRAM
+  input. The figures are sign-off's, on its own extraction.
+- The view check (``scripts/view_check.py``) passes: the LEF's 222 pins
+  and 305 rectangles equal the final database's, and every port group's
+  worst setup and hold from the slow and fast models lies within
+  0.001 ns of the routed top.
 - The strict copy of the kit's antenna deck (``scripts/strict_antenna.py``)
-  reads no item on the top's GDS. r33, whose SRAM clock inputs had no
-  diode, read 221.0 against 220 beside SRAM 1's clock input.
+  reads 38 items on the top's GDS, none over the limits, the highest at a
+  ratio of 215.5 against 220. r34 read no item, and r33, whose SRAM clock
+  inputs had no diode, read 221.0 against 220 beside SRAM 1's clock input.
+- Earlier layouts (r28d, r30, r31, r34) are superseded; their views are not
+  the ones to integrate.
+
+From an earlier layout, not measured again on r38's:
+
 - The reprocessor lane's clock gate (``u_reproc/u_lane_gate``) clocks the
   lane's 32 input registers (``lane_i``, ``lane_q``, ``lane_freq``), which
   lie in the middle, not in the lane's box, and it lies 40 um from their
@@ -986,29 +1061,28 @@ On r34's layout:
   the mean of their registers, each at the centre of registers spread
   over 200 to 700 um (``scripts/clock_gate_sites.tcl``, r32a; listed in
   the run record r32).
-- Earlier layouts (r28d, r30, r31) are superseded; their views are not the
-  ones to integrate.
 
 What was not checked, and why:
 
 - The view check compares each port group's worst slack, not every port:
-  ``core_rst_n``'s setup reads 0.110 ns more pessimistic in the slow model
+  ``core_rst_n``'s setup reads 0.083 ns more pessimistic in the slow model
   than in the layout, because its bound counts from a reference register
   of the block, and output hold is optimistic where an output has several
-  paths (see `Views`_). The typical model is not checked.
+  paths (see `Views`_). The typical model is not checked. These figures are
+  r38's.
 - The tile's views are compared with the tile's layout in the top's run for
   their pins only. The top is timed by the tile's Liberty models, not flat,
   and sign-off does not judge those models against the tile's layout. Our flat
   timing script covers that, with both levels' netlists and SPEFs.
 - DRC did not check density at either level. At the top, DRC and LVS take the
-  tiles and the SRAMs as black boxes: the tile is checked in its own run (r34),
+  tiles and the SRAMs as black boxes: the tile is checked in its own run (r38),
   and the SRAM is the kit's.
 - The abstracts' antenna areas leave out the block's own wires on each
   net; the level's own check covers them, and the strict deck judges the
   flat nets of the top's GDS.
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0
   and do not compare ``scan_out``. The scan shift simulation covers the chains.
-  At the top, 40 of 20,447 compare points of the RTL comparison rest on 20,000
+  At the top, 40 of 20,459 compare points of the RTL comparison rest on 20,000
   random cycles instead of a proof.
 - The crossing check searched ``func`` only, by structure. The handshakes'
   behaviour is tested by the bench.
@@ -1017,10 +1091,12 @@ What was not checked, and why:
 - The corners' RC: the kit's extraction rules are nominal, so slow and fast
   are the nominal capacitance times 1.12 and 0.88, as noted above.
 - IR drop is static only, with ideal supplies at the supply pins.
-- The release bars (``signoff run --release``) were run on r34's layout:
-  tile SIGNOFF PASS (29 passed), top SIGNOFF PASS (31 passed). The top's
-  release run leaves out the kit's extra DRC rules for a release of over
-  10,000 cells; r34's recorded sign-off run ran them and passed.
+- The release bars (``signoff run --release``) on r38's build, with
+  nothing pending: tile SIGNOFF PASS (29 passed); top pass (31 passed). The
+  tile's release run left out the kit's extra DRC rules, as the command
+  does for a release of over 10,000 cells (590 rules, against 862 in the
+  recorded run); r38's recorded sign-off runs ran them at both levels and
+  passed.
 - The sign-off views' slow hold constraints are those of an input driven
   at 0.5 ns, which is optimistic for inputs driven faster; the fast views,
   where hold binds, are written for an ideal input.

@@ -709,3 +709,17 @@ reach.
      - 0
      - -
      - `r36 <r36_snapshot_crossing.rst>`_
+   * - r38
+     - ``72cfe81``
+     - tile, top
+     - ``make signoff RECORD=--record`` from an empty build folder: the
+       databases of r36e byte for byte; both levels SIGNOFF PASS; every
+       own check passes, the strict antenna deck with 38 items, none over;
+       release bars: tile pass, top pass; release 1.5
+     - +0.183
+     - 0
+     - +0.004 (fast, ``ahb_haddr[5]``)
+     - 57 at global route, cleared; detailed route 0
+     - 0
+     - 830,585
+     - `r38 <r38_release.rst>`_

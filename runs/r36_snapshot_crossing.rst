@@ -243,6 +243,9 @@ excerpt of them is kept beyond this record.
 Not run or unchecked
 --------------------
 
+Up to r36e (r38, the clean rebuild that followed, signed off both levels
+of this layout: ``runs/r38_release.rst``):
+
 - No top sign-off of the repaired RTL has passed: r36d's failed its
   electrical check and r36e's was cut off by the machine's shutdown; the
   tile's layout is r34's.
