@@ -177,8 +177,8 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   and snapshot crossing checks, each on an input that must fail.
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`6b207f2` with an empty HOME, it took 645 s on this machine beside one
-run of the flow, with 16 passed and 0 failed.
+`f3a026d` with an empty HOME, it took 465 s on this machine with no flow
+run beside it, with 16 passed and 0 failed.
 
 ## Sign-off
 
