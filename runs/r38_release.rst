@@ -130,7 +130,9 @@ register nearest the mean ``fab_clk`` arrival, which sign-off's SDC
 takes as ``u_control/u_ahb_regs/g_freq[7].value[2]`` (0.574 ns at fast).
 ``data_addr[3]`` is clocked at 0.835 ns, 0.26 ns later, through the
 ``fab_clk`` branch of the AHB slave's own registers
-(``clkbuf_regs_1_fab_clk``, 0.280 ns); the data path takes 0.214 ns and
+(``clkbuf_regs_1_fab_clk``, 0.280 ns with the wire into it, whose driver
+``delaybuf_14_fab_clk`` sees 231 fF in the hold report); the data path
+takes 0.214 ns and
 the hold uncertainty 0.05 ns. The ECO stage's hold check leaves ports to
 sign-off, so neither it nor the window stage patched this path. The
 hold report at fast has three more endpoints under 0.03 ns, all ports:
