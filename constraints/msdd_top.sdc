@@ -141,8 +141,10 @@ set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from $core_requ
 set_false_path -hold -from $core_requests -to [get_clocks fab_clk]
 
 # The snapshot registers have no reset and are loaded only between the rise
-# of snap_req and the synchronized acknowledge. The AHB side samples them
-# only outside that window, at least one fab_clk cycle after they last changed.
+# of snap_req and the synchronized acknowledge, or while a fabric reset that
+# lowered snap_req in that window is still low, since it lasts at least its
+# shortest low time (specification, Resets). The AHB side samples them only
+# outside those times, at least one fab_clk cycle after they last changed.
 set snapshot [get_cells {u_control/u_counters/snapshot*}]
 set_max_delay [expr {$fab_period - 0.5}] -ignore_clock_latency -from $snapshot -to [get_clocks fab_clk]
 # The snapshot registers are still whenever the AHB side samples them.

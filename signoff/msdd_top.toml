@@ -92,4 +92,4 @@ reason = "the committed set is still while the commit request is high, and cfg_d
 scheme = "qualified"
 from = ["u_control.u_counters.snapshot"]
 to = ["u_control.u_ahb_regs.count_hold"]
-reason = "the snapshot registers have no reset and are loaded only on a rise of snap_req that the core sees after its reset has ended, before it raises snap_ack; count_hold is loaded only while snap_req is low or the synchronized snap_ack is high"
+reason = "the snapshot registers have no reset and are loaded only on a rise of snap_req that the core sees after its reset has ended, before it raises snap_ack, or, when a fabric reset lowers snap_req first, while that reset is still low, since it lasts at least its shortest low time; count_hold is loaded only while snap_req is low or the synchronized snap_ack is high, and not in the two cycles after a fabric reset, while the synchronized snap_valid restarts from 0"
