@@ -30,6 +30,7 @@ CHECKS = [
     ("scan_shift", "top", f"python3 scripts/scan_shift.py {TOP_RUN}/layout/final.v {TILE_RUN}/layout/final.v --out build/own_checks/scan_top"),
     ("four_state", "top", "python3 scripts/four_state.py --out build/own_checks/four_state"),
     ("snapshot_crossing", "top", "python3 scripts/snapshot_crossing.py --out build/own_checks/snapshot_crossing"),
+    ("fab_reset", "top", "python3 scripts/fab_reset.py --out build/own_checks/fab_reset"),
     ("supply_sources", "top", f"python3 scripts/supply_sources.py --input {TOP}/final.odb"),
     ("view_check", "top", "python3 scripts/view_check.py --out build/own_checks/view_check"),
     ("strict_antenna", "top", f"python3 scripts/strict_antenna.py --gds {TOP}/final.gds --out build/own_checks/strict_antenna"),
