@@ -913,6 +913,13 @@ may be applied alone.
 - ``fab_rst_n`` is the fabric's HRESETn and must be released synchronously to
   ``fab_clk``, since the ``fab_clk`` logic uses it directly. No AHB transfer is
   taken while it is low, and one in the first cycle after it rises is taken.
+  While the core is out of reset, ``fab_rst_n`` must stay low for at least eight
+  ``core_clk`` periods (68.1 ns at 8.51 ns, so four ``fab_clk`` periods at the
+  rated clocks) with ``core_clk`` running. The core then has dropped the
+  acknowledges of any handshake from before the reset when the ``fab_clk``
+  synchronizers first sample them, so a commit or snapshot written in the
+  first cycle after the reset is taken and completed. The specification
+  derives the bound (Resets).
   A fabric reset alone returns every AHB register except the counters, which
   keep the last snapshot, and the committed set to 0, and leaves the core
   scanning with its configuration.

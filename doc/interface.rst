@@ -261,7 +261,8 @@ it stands at the end of the read's address phase: the values of the last
 snapshot, or 0 when no snapshot has been taken since the last core reset. A
 counter read whose address phase falls while ``SNAPSHOT_BUSY`` is high returns
 0 or the new snapshot, and one whose address phase is one of the first two
-cycles after a fabric reset returns 0.
+cycles after a fabric reset returns 0. Both hold for a fabric reset of at least
+its shortest low time, eight ``core_clk`` periods (integration notes, Resets).
 
 ``COMMIT_BUSY`` is ``req`` or the synchronized ``ack``, so it rises with a
 commit or with the fabric side's answer to a reload request. ``SNAPSHOT_BUSY``
@@ -288,6 +289,12 @@ Requests that meet
    * - fabric reset during a commit
      - abandoned if the core sees the request fall before the apply; the core
        then keeps its previous configuration
+   * - commit or snapshot written in the first cycle after a fabric reset
+     - taken, since no handshake is busy. A commit is applied with the
+       registers' reset values, so every lane is disabled. A snapshot copies
+       the counters as the core sees the request rise; counter reads in the
+       first two cycles return 0, and later ones return 0 or the new snapshot
+       until ``SNAPSHOT_BUSY`` falls
    * - core reset during a commit
      - the core applies the committed set once it is out of reset
    * - counter read and a core reset, asserted in ``fab_clk`` cycle ``r``

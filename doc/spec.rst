@@ -576,7 +576,9 @@ either domain can look like a commit. Its sequencer:
 If the synchronized request is low in any cycle of copy or check, the sequencer
 goes back to idle without the apply. The staging registers are then ignored, the
 previous active set stays in use, and scans resume. The request falls there only
-when a fabric reset has cleared it, and the committed set with it. The check
+when a fabric reset has cleared it, and the committed set with it, since a fabric
+reset lasts long enough (Resets) that no acknowledge from before it can lower a
+request made after it. The check
 covers the two stages of the request's synchronizer, so the committed set was
 stable through every cycle of the copy when the apply goes out. Scans may start in
 idle and in ack, once the core holds a configuration.
@@ -604,10 +606,12 @@ lowers ``snap_ack``.
 The snapshot registers have no reset and are loaded only at that rising edge,
 which the core sees within four core cycles of the rise of ``snap_req``. So
 they change only while ``snap_req`` is high and the synchronized ``snap_ack``
-is low, or after a fabric reset that lowers ``snap_req`` in those four cycles,
-while the synchronized ``snap_valid`` restarts from 0. A counter read samples
-its snapshot register at the end of its address phase, and only outside those
-times. A core reset clears ``snap_valid`` and
+is low, or while a fabric reset that lowered ``snap_req`` in those four cycles
+is still low, because it lasts at least eight core cycles (Resets). A counter
+read samples its snapshot register at the end of its address phase, and only
+outside those times. No transfer is taken during a fabric reset, and in the two
+cycles after it the synchronized ``snap_valid`` restarts from 0, so those reads
+return 0. A core reset clears ``snap_valid`` and
 leaves the snapshot registers alone. The ``fab_clk`` side synchronizes
 ``snap_valid``, and a counter read that samples it low returns 0. A request
 that is already high when the core leaves reset is acknowledged without a copy,
@@ -655,6 +659,48 @@ low the slave accepts no transfer. A fabric reset alone:
   which was stable through the copy. Nothing from the reset values reaches the
   core until the next commit.
 
+While the core is out of reset, ``fab_rst_n`` must stay low for at least eight
+``core_clk`` periods (68.1 ns at 8.51 ns), with ``core_clk`` running. The fabric
+reset lowers ``req`` and ``snap_req`` at once and restarts the ``fab_clk``
+synchronizers from 0, but the core keeps ``ack`` and ``snap_ack`` high until it
+sees its request fall, and a sequencer in its last check cycle still applies and
+raises ``ack`` for one cycle. The first samples of the ``fab_clk`` synchronizers
+after the release must therefore find both acknowledges low for good. Counted
+from the fall of ``fab_rst_n``, the constraints bound the steps as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - bound
+   * - reset net to the request flops, within the recovery check of
+       ``fab_rst_n`` (11.0 ns input delay, 0.25 ns uncertainty, 0.3 ns
+       recovery time), whose rising edge takes the same buffers
+     - 8.45 ns
+   * - cleared request to the core's first synchronizer stage, within the
+       crossing's maximum delay
+     - 4.26 ns
+   * - first ``core_clk`` edge after that, one more if the first stage goes
+       metastable, the second stage, the last check cycle's apply and the cycle
+       of its ``ack``
+     - 5 periods, 42.55 ns
+   * - ``ack`` or ``snap_ack`` to the ``fab_clk`` first stage with its setup,
+       within the crossing's maximum delay
+     - 4.26 ns
+   * - total
+     - 59.5 ns
+
+Eight periods leave 8.6 ns to spare, and the first ``fab_clk`` edge after the
+release comes at least one ``fab_clk`` period later still. At the rated clocks a
+reset of four ``fab_clk`` periods (80 ns) is long enough. ``snap_ack`` settles a
+cycle before ``ack``, since the core copies the counters at the edge at which it
+sees the request rise. A shorter reset can let an acknowledge from before it end
+a commit or a snapshot written in the first cycles after it. The commit is then
+lost without ``COMMIT_IGNORED``, and a counter read can return the snapshot from
+before the reset while ``SNAPSHOT_BUSY`` is high, or sample a snapshot register
+while it changes. The synchronized ``reload`` restarts from 0 as well, which only
+delays the answer to a waiting reload by two cycles.
+
 When both domains are reset, the core's reload applies the committed set's reset
 values, so every lane is disabled and bursts are discarded as having no winner
 until software commits a configuration.
@@ -680,7 +726,8 @@ synchronizers into ``core_clk``; ``ack``, ``snap_ack``, ``snap_valid`` and the c
 ``reload`` request through two-stage synchronizers into ``fab_clk``; the committed set, read by
 the core's copy only while the synchronized ``req`` holds it still; and the
 snapshot registers, loaded only between the rise of ``snap_req`` and the
-synchronized ``snap_ack`` and read by the AHB only outside that window.
+synchronized ``snap_ack``, or during a fabric reset that cut that window, and
+read by the AHB only outside those times.
 
 The modes are ``func`` and ``shift``. ``test_mode`` and ``scan_en`` are 0 in
 ``func`` and 1 in ``shift``, where both clocks run at 40 ns. In ``shift`` the reset

@@ -173,8 +173,16 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   (`scripts/snapshot_crossing.py`), which watches the counters' snapshot
   registers inside the design while core resets fall across the `fab_clk`
   period during counter reads;
-- the self-tests of the loop balance, floorplan, cloned-load, four-state
-  and snapshot crossing checks, each on an input that must fail.
+- the fabric reset check (`scripts/fab_reset.py`), which puts a fabric
+  reset of the shortest allowed low time, eight `core_clk` periods
+  (68.08 ns), into 120 commit and 192 snapshot handshakes, writes `COMMIT`
+  or `SNAPSHOT` in the first cycle after it and reads counters back to
+  back, and watches both handshakes and the snapshot registers inside the
+  design;
+- the self-tests of the loop balance, floorplan, cloned-load, four-state,
+  snapshot crossing and fabric reset checks, each on an input that must
+  fail (for the fabric reset check, a reset of 1.5 ns released at the next
+  `fab_clk` edge).
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
 `f3a026d` with an empty HOME, it took 465 s on this machine with no flow
@@ -197,7 +205,7 @@ floorplan and utilization, cloned-register loads, loop balance, `core_clk`
 insertion delay and skew over both levels, flat timing across the hierarchy
 (both netlists and SPEFs, both modes, slow and fast), the scan shift simulation
 through all 16 chains, the four-state simulation, the snapshot crossing
-check, the supply feed points
+and fabric reset checks, the supply feed points
 (`scripts/supply_sources.py`: every tile must see the same TopMetal1 straps,
 and the committed `[power]` sources must match the top's database), the
 top's hand-off views against its layout (`scripts/view_check.py`: every
