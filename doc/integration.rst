@@ -9,8 +9,12 @@ detector: one hard block of 2,824.32 x 1,871.10 um on IHP SG13G2, with six
 interface notes (Gonbad-MSDD interface), and the behaviour in the
 specification (Gonbad-MSDD detector specification).
 
-These notes describe r38, release 1.5: ``make signoff RECORD=--record``
-at commit ``72cfe81`` from an empty build folder. Both levels pass the
+These notes describe release 1.6, r39: ``make signoff RECORD=--record``
+at commit ``99ac658`` from an empty build folder, which rebuilt the
+databases of r38 (release 1.5, commit ``72cfe81``) byte for byte and
+wrote the same sign-off figures, so figures that name r38 hold for r39.
+Release 1.6 changes no RTL and adds the shortest fabric reset
+(`Resets`_). Both levels pass the
 sign-off command (tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30
 passed), and every one of the project's own checks passes, the strict
 antenna deck included; release bars: tile pass (29 passed); top
@@ -1092,14 +1096,19 @@ What was not checked, and why:
   At the top, 40 of 20,459 compare points of the RTL comparison rest on 20,000
   random cycles instead of a proof.
 - The crossing check searched ``func`` only, by structure. The handshakes'
-  behaviour is tested by the bench.
+  behaviour is tested by the bench, and under fabric resets by the fabric
+  reset check (``scripts/fab_reset.py``), which simulates the RTL without
+  delays or metastability. Its failures stop at 20 ns of reset, so the
+  margin of the shortest fabric reset (68.1 ns) rests on the
+  specification's derivation from the constraints, not on simulation.
 - Power leaves out glitches, since its activity comes from a simulation
   without delays, and counts each tile with its own run's power.
 - The corners' RC: the kit's extraction rules are nominal, so slow and fast
   are the nominal capacitance times 1.12 and 0.88, as noted above.
 - IR drop is static only, with ideal supplies at the supply pins.
-- The release bars (``signoff run --release``) on r38's build, with
-  nothing pending: tile SIGNOFF PASS (29 passed); top pass (31 passed). The
+- The release bars (``signoff run --release``) on r38's build, and again
+  on r39's, with nothing pending: tile SIGNOFF PASS (29 passed); top pass
+  (31 passed). The
   tile's release run left out the kit's extra DRC rules, as the command
   does for a release of over 10,000 cells (590 rules, against 862 in the
   recorded run); r38's recorded sign-off runs ran them at both levels and

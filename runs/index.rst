@@ -723,3 +723,17 @@ reach.
      - 0
      - 830,585
      - `r38 <r38_release.rst>`_
+   * - r39
+     - ``99ac658``
+     - tile, top
+     - ``make signoff RECORD=--record`` from an empty build folder, with
+       the shortest fabric reset documented: the databases of r38 byte for
+       byte; both levels SIGNOFF PASS; every own check passes; release
+       bars: tile pass, top pass; release 1.6
+     - +0.183
+     - 0
+     - +0.004 (fast, ``ahb_haddr[5]``)
+     - 57 at global route, cleared; detailed route 0
+     - 0
+     - 830,585
+     - `r39 <r39_release.rst>`_

@@ -12,37 +12,61 @@ port.
 
 ![Top level, routed](doc/images/top_routed.png)
 
-The routed top of r38, the clean rebuild of commit `72cfe81` (drawn by
+The routed top of r38, the clean rebuild of commit `72cfe81`, whose
+`final.odb` r39 rebuilt byte for byte (drawn by
 `scripts/layout_picture.py` from `final.odb`): tiles in light grey, SRAMs
 in dark grey, and the top's cells coloured by unit (reprocessor red, with
 its lane in the second cluster's street and reaching east past the
 cluster, its output FIFO at the east end, AHB control blue, bank
 registers olive).
 
-**Status: release 1.5 (r38) is the latest signed-off release.
-r38, `make signoff RECORD=--record` at commit `72cfe81` from an empty
+**Status: release 1.6 (r39) is the latest signed-off release.
+r39, `make signoff RECORD=--record` at commit `99ac658` from an empty
 build folder, gave SIGNOFF PASS for the tile (28 passed) and for the top
 (30 passed); every one of the project's own checks passed, the strict
-antenna deck with no item over its limit, and the release bars
-(`signoff run --release`) passed at both levels (tile 29 passed, top 31 passed) on r38's build. Four ports miss the 0.03 ns of hold margin that release
-1.4 aimed at, though sign-off meets hold with its 0.05 ns uncertainty: the
-top's hold at fast is +0.004 ns at the input `ahb_haddr[5]` and
-+0.023 ns at `ahb_haddr[4]`, and +0.018 and +0.020 ns at the outputs
-`fec_data[51]` and `fec_data[36]` (see below and the integration notes). The figures in the
-table are r38's unless a row names another run, and `runs/signoff.csv`
-holds r38's recorded figures. The commits after `72cfe81` change
-documents, run records, `runs/signoff.csv` and the layout picture only;
-no file that the flow reads. Releases are named by their run and the
-run's commit; this checkout carries no git tags.**
+antenna deck with no item over its limit (the fabric reset check, listed
+among them from `4d21402`, ran apart at `1139ffc` and passed), and the
+release bars
+(`signoff run --release`) passed at both levels (tile 29 passed, top 31
+passed) on r39's build. Release 1.6 changes no RTL, flow or limit: it
+states the shortest low time of `fab_rst_n` (below), and r39 rebuilt
+r38's databases byte for byte and repeated its figures to the last digit,
+so the table's figures, which name r38, are r39's as well, and
+`runs/signoff.csv` is r39's record, equal to r38's. Four ports miss the
+0.03 ns of hold margin that release 1.4 aimed at, though sign-off meets
+hold with its 0.05 ns uncertainty: the top's hold at fast is +0.004 ns at
+the input `ahb_haddr[5]` and +0.023 ns at `ahb_haddr[4]`, and +0.018 and
++0.020 ns at the outputs `fec_data[51]` and `fec_data[36]` (see below and
+the integration notes). The commits after `99ac658` add the fabric reset
+check and change documents, run records and the README; no file that the
+flow reads. Releases are named by their run and the run's commit; this
+checkout carries no git tags.**
 
 | release | run | commit of the run | verdict |
 |---|---|---|---|
+| 1.6 | r39 | `99ac658` | both levels SIGNOFF PASS, own checks pass, release bars pass; r38's databases and figures, with the shortest fabric reset stated |
 | 1.5 | r38 | `72cfe81` | both levels SIGNOFF PASS, own checks pass, release bars pass; hold at fast +0.004 ns at an AHB input, under the 0.03 ns that release 1.4 aimed at |
 | 1.4 | r34 | `eb07aec` | both levels SIGNOFF PASS, own checks pass, release bars pass; hold at fast +0.028 ns, under the release's 0.03 ns target at one SRAM input |
 | 1.3 | r31 | `295b228` | both levels SIGNOFF PASS, own checks pass, release bars pass |
 | 1.2 | r28d | see `runs/index.rst` | signed off |
 | 1.1 | r27 | see `runs/index.rst` | signed off |
 | 1.0 | r26 | see `runs/index.rst` | signed off |
+
+What release 1.6 changed against release 1.5 (`runs/r39_release.rst`):
+
+- The shortest fabric reset. A fabric reset lowers `req` and `snap_req`
+  and restarts the `fab_clk` synchronizers from 0, while the core keeps
+  `ack` and `snap_ack` high until it sees its request fall, and a
+  sequencer in its last check cycle still applies and raises `ack` after
+  the fall. A reset of about 1.5 ns released at the next `fab_clk` edge
+  let such an acknowledge end a commit or snapshot written in the first
+  cycle after it: the commit was lost without `COMMIT_IGNORED`, and a
+  counter read returned the snapshot from before the reset while
+  `SNAPSHOT_BUSY` was high. `fab_rst_n` must now stay low for at least
+  eight `core_clk` periods (68.1 ns) while the core is out of reset
+  (specification, Resets, which derives it; integration notes, Resets).
+  The new check `scripts/fab_reset.py` passes at that width and fails at
+  1.5 ns; the RTL is unchanged.
 
 What release 1.5 changed against release 1.4 (`runs/r36_snapshot_crossing.rst`,
 `runs/r38_release.rst`):
@@ -185,8 +209,8 @@ This is what CI runs (`.ci/run`). It runs, side by side:
   `fab_clk` edge).
 
 It ends with a line `N passed, N failed`. From a clean checkout of commit
-`f3a026d` with an empty HOME, it took 465 s on this machine with no flow
-run beside it, with 16 passed and 0 failed.
+`1139ffc` with an empty HOME, it took 479 s on this machine beside the
+ECO stage of one flow run, with 18 passed and 0 failed.
 
 ## Sign-off
 
@@ -233,7 +257,10 @@ tree, root and diode stages about eight, its route stage 32 minutes
 (428 s) and its finish and abstract stages four. The tile's sign-off then
 took 9 minutes, the top's 35 and `make own-checks` 13 (the strict antenna
 deck 11), 163 minutes in all (r34, beside two other runs, took 191).
-`runs/signoff.csv` holds r38's figures, which its `--record` wrote.
+`runs/signoff.csv` holds r38's figures, which its `--record` wrote and
+r39's `--record` wrote again unchanged. r39, on the same machine with one
+CI run beside its ECO stage, took 86 minutes to both levels' views (the
+top's route stage 1,527 s, its ECO stage 1,852 s) and 2 h 27 min in all.
 The insertion delay check holds
 the registers of both levels to 3.9 to 4.6 ns and every sink, SRAMs
 included, to 4.6 ns and 0.7 ns of skew.
